@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the requirements and the
+plan alone, by working concrete cases through it. Each row below is a fault that was shown
+with a failing case, the fix now in the specification, and the test or run that covers it.
+Rows 1 to 13 come from the first review and rows 14 to 17 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A read miss leaves its way invalid until the fill. Hits to the other three ways turn
+       the pseudo-LRU back to it, and a second miss takes the same way, so both fills land
+       in one way and a write is lost.
+     - high
+     - A pending bit per way. Victim choice skips pending ways, and a miss that finds all
+       four pending waits.
+     - bench run ``collide`` (two misses and hits on one set, fills out of order; all ways
+       pending); pipeline model
+   * - 2
+     - A write miss over a dirty victim needs to read the victim and write the new line in
+       the same four single-port macros in one S2 cycle.
+     - high
+     - S0 holds for one cycle, so S2 reads the victim first and writes the new line in the
+       next cycle.
+     - bench run ``collide`` (write miss over a dirty line, then reads of both lines);
+       pipeline model
+   * - 3
+     - A fill beat that validates its line from outside S1 collides with S1's write of the
+       same set's state, losing a valid or dirty bit.
+     - high
+     - Beats collect in the fill buffer. The whole fill enters S0 as one operation, and only
+       S1 writes the state.
+     - bench run ``collide`` (fills under back-to-back hits to one set); pipeline model
+   * - 4
+     - The kit's model of the data macro ORs a write into the old word, so a rewrite of a
+       used line reads back wrong.
+     - medium
+     - Own models of all three macros with a plain write and a stated read-during-write rule.
+     - unit test ``make unit``; every bench run
+   * - 5
+     - Event counters on the register clock miss every pulse that falls between its edges.
+     - medium
+     - Counters run on ``clk`` and add up to eight slice pulses a cycle. The register bus
+       reads them over the synchronous crossing.
+     - bench run ``counters`` (bursts in all slices, then register reads)
+   * - 6
+     - Ports keep accepting for three cycles after a reset input falls, and the transfers are
+       never answered.
+     - high
+     - Ready, valid and credit outputs are gated by the synchronized reset. The interface
+       states the two-cycle window in which transfers are dropped, and the requesters are
+       reset with the block.
+     - bench runs ``reset_core`` and ``reset_reg`` (port checks cycle by cycle, access in the
+       first cycle after each reset)
+   * - 7
+     - A core reset clears the dirty bits but leaves counts in the dirty-row table, so rows
+       start needless walks, and the first read after power-up returns X.
+     - medium
+     - A valid flop for each table way, cleared by reset.
+     - bench run ``reset_core``; four-state simulation after reset
+   * - 8
+     - A fill of a read from before a core reset lands on an MSHR reused after it.
+     - high
+     - The controller's link end drops its requests on ``rst_n``, and a fill for an idle
+       MSHR is dropped.
+     - bench run ``reset_core`` (read in flight across the reset, stale fill injected);
+       message model
+   * - 9
+     - A row that crosses the threshold while no write credits are free is never queued
+       again, because later counts never reach the threshold again.
+     - medium
+     - Every count up that leaves the count at or above the threshold queues the row.
+     - bench run ``scan`` (credits withheld, threshold lowered); workload figure
+       ``writebacks_per_kcycle``
+   * - 10
+     - The spine was sized at the wrong cut, and the revision's link wires crossed it too.
+     - high
+     - A 2:1 merge per column, two outbound lanes, and the revision's pins below slice 7
+       only. The spine is sized by its worst cut in both revisions.
+     - global route of the top in both revisions (not run yet)
+   * - 11
+     - The cell limit read as the planned size; landing registers in the top for the
+       slices' outputs would add about 6,600 flops.
+     - medium
+     - No change: the limit is twice the estimate. Buffering stays in the slices' queues.
+     - first synthesis counts in the run table
+   * - 12
+     - Raising ``VWQ_DEPTH`` only to reach a cell count looks like padding.
+     - medium
+     - No change: the write-queue depth is the parameter that the requirements name for the
+       size, within 8 to 32.
+     - first synthesis record
+   * - 13
+     - The slice's drop run fed its whole M6 straps, so the M6 run between the top's M7
+       landings fell in neither level's share.
+     - medium
+     - M7 repeats every 15 um, the slice pitch is a multiple of 15 um, and the slice's drop
+       run takes its sources at the M7 crossings.
+     - slice and top drop runs in sign-off (not run yet)
+   * - 14
+     - A write waiting for a fill replays after a later write to the same line that found
+       the line valid in the cycle after the fill, so the older data wins.
+     - high
+     - A new request is also compared with the wait queue, and a match joins the queue
+       behind the older request. The same holds for misses that wait because all ways are
+       pending or every MSHR is busy.
+     - bench run ``collide`` (write, fill, later write); pipeline model
+   * - 15
+     - A miss that finds the write queue full stalls in S1 and blocks fills, and with reads
+       outstanding in every slice the link deadlocks.
+     - high
+     - An operation enters S0 only with VWQ places reserved for its possible writeback and
+       miss. Fills need none, so they always pass.
+     - bench run ``credits`` (credits withheld until fills are taken); message model
+   * - 16
+     - The top's drop run has no power for the slices, so its grid passes with far too
+       little current.
+     - medium
+     - The top's sign-off takes each slice's power from the slice's own sign-off run, which
+       counts its SRAMs (63 mW) and cells at workload activity, drawn at the slice's M6
+       supply pins.
+     - top drop run in sign-off (not run yet)
+   * - 17
+     - The register-clock divider had no defined reset. Cleared by the core reset, it stops
+       ``reg_clk`` during a core reset alone, and at power-up the register reset never acts.
+     - high
+     - The toggle is cleared only while both resets are asserted, and the register reset is
+       held until ``reg_clk`` has run four cycles with ``reg_rst_n`` released. A core reset
+       alone leaves ``reg_clk`` and ``reg_phase`` running.
+     - bench runs ``reset_core`` and ``reset_reg`` (both released together as well)

@@ -1,0 +1,232 @@
+Jarrah-MSC specification
+========================
+
+Jarrah-MSC is the memory-side cache in front of one DDR5 channel. It holds 256 KB in eight
+slices of 32 KB, takes one full-line NoC request per cycle, and writes dirty lines back to the
+memory controller grouped by DRAM row before they are evicted, so that the controller sees row
+hits. It is built in ASAP7 at 800 MHz and placed twelve times on the chip. The ports, the
+registers and the outcome of every meeting of requests are in the Jarrah-MSC interface; this
+page gives the structure, the pipeline and its rules, the clocks and resets, the floorplan and
+the main sizes.
+
+Structure
+---------
+
+The design has two levels. ``msc_slice`` is hardened once and placed eight times;
+``jarrah_msc`` is the top, with the NoC port, the request fan-out, the response gather, the
+writeback lanes, the memory-controller link, the register block, the register-clock divider
+and the reset synchronizers.
+
+Each slice holds 128 sets of 4 ways. Per set, 15 state bits sit in flops: 4 valid, 4 dirty,
+4 pending and 3 tree pseudo-LRU bits. Tags sit in two ``fakeram7_128x64`` macros (ways 0 and 1
+in the first, ways 2 and 3 in the second, 32 bits a way of which 27 hold the tag), and data in
+eight ``fakeram_256x128`` macros in two groups of four. A line is four 128-bit words, one in each
+macro of group ``way[1]``, at row ``{set, way[0]}``; macro ``k`` of a group holds bits
+``128k+127:128k``.
+
+============================ =================================================================
+slice unit                   contents
+============================ =================================================================
+request queue                4 entries; the top holds one credit per entry
+tag pipeline                 stages S0 to S3, with the state array read in S1 through one
+                             128:1 mux and written at the end of S1
+tag-write queue              2 entries of ``{set, macro, 64-bit word}``, forwarded to S1
+MSHRs                        8 entries of ``{line address, way, id}``
+wait queue                   4 full requests waiting for a fill, in arrival order
+fill buffer                  2 lines; the top holds one credit per line
+dirty-row table              ``fakeregfile_128x64`` and 256 valid flops, with an update queue
+eviction scanner             4-entry pending-row queue and a set counter
+virtual write queue (VWQ)    ``VWQ_DEPTH`` outbound flits (misses and writebacks), in order
+response queue               4 responses including the output register
+============================ =================================================================
+
+Tag pipeline
+------------
+
+Every operation passes the same four stages. One operation enters S0 per cycle.
+
+======= ==================================================================================
+stage   work
+======= ==================================================================================
+(arb)   In the cycle before S0 an arbiter picks the next operation from the queue heads.
+S0      The S0 register drives the tag macros' address (or writes them, for a tag write).
+S1      Tags arrive. The set's 15 state bits are read through the 128:1 mux, the tags are
+        compared, pending tag writes are forwarded, the MSHRs and the wait queue are
+        searched, and the outcome is chosen. The state bits, MSHRs and wait queue are
+        written at the end of S1, so the next operation sees them without a bypass.
+S2      The S2 register drives the data macros of one group: a read of the line, a write of
+        the line, or nothing.
+S3      Read data arrives and is pushed with the operation's outcome into the response
+        queue and the VWQ. Dirty-row updates leave for the update queue.
+======= ==================================================================================
+
+Read-hit latency follows: the request is accepted in cycle 0, is in the ingress register in
+cycle 1, the fan-out register in 2 and the slice's request queue in 3, where the arbiter takes
+it. It is in S0 in 4, S1 in 5, S2 in 6 and S3 in 7, in the slice's response register (its
+``rsp_*`` outputs) in 8, in the column merge in 9, the column chain in 10 and the NoC response
+register in 11. The limit is 12.
+
+Operations and their priority at the arbiter, highest first:
+
+======= ================ ===================================================================
+prio    operation        source and condition
+======= ================ ===================================================================
+1       hold             S1 holds a write miss with a dirty victim: S0 keeps its operation
+                         and S1 is loaded with the write's second half.
+2       tag write        the oldest tag-write queue entry
+3       fill             a complete line in the fill buffer, with a response-queue place
+4       replay           the wait-queue head, when armed and no other replay is in S0 or S1
+5       request          the request-queue head
+6       scan step        the scanner, while it has a row, ``cfg_scan_enable`` and
+                         ``cfg_scan_credit``
+======= ================ ===================================================================
+
+An operation enters S0 only with places reserved for all that it may produce: one wait-queue
+place for a request; two VWQ places (a writeback and a miss) for a request or replay and one for
+a scan step; one response-queue place for a request, a replay or a fill; and two dirty-row
+updates for a request or replay and one for a scan step. S1 releases the places that the outcome
+does not use. Fills need no VWQ place, so a full VWQ never stops a fill and read data can
+always leave the controller.
+
+Outcomes in S1
+~~~~~~~~~~~~~~
+
+A hit is a valid way whose tag equals the request's row. The line's set and tag are given in
+the Jarrah-MSC interface, section Addresses.
+
+============================ =====================================================================
+case                         action
+============================ =====================================================================
+request matches a waiting    (line equal to any wait-queue entry) the request joins the wait
+request                      queue, armed, so it replays after the older ones in order
+line has a pending fill      (line equal to a busy MSHR) joins the wait queue, not armed
+read hit                     way made most recently used; S2 reads the line; S3 responds
+write hit                    dirty set, way made most recently used; S2 writes the line; S3
+                             acknowledges; a clean line becoming dirty counts up its row
+read miss                    needs a free MSHR and a way that is not pending, else joins the
+                             wait queue, not armed. The victim is chosen (below). Its valid and
+                             dirty bits clear, pending sets, the way becomes most recently used,
+                             the MSHR takes ``{line, way, id}`` and a tag write is queued. If
+                             the victim was dirty, S2 reads it and S3 queues its writeback and
+                             then the miss; else S3 queues the miss alone.
+write miss                   needs a way that is not pending, else waits, not armed. The victim
+                             way gets valid, dirty and most recently used, and a tag write is
+                             queued. A clean victim: S2 writes the new line. A dirty victim:
+                             hold (priority 1), S2 reads the victim in the first cycle and writes
+                             the new line in the next, S3 queues the writeback and acknowledges.
+fill                         valid sets, pending clears, the way becomes most recently used and
+                             the MSHR is freed. S2 writes the line from the fill buffer, and S3
+                             answers the MSHR's read with the fill data. Every wait-queue entry
+                             is armed. A fill for an idle MSHR is dropped in the fill buffer.
+scan step                    a way that is valid, dirty and holds the scanned row, in the LRU
+                             half, is cleaned: dirty clears, S2 reads it, S3 queues the
+                             writeback. Nothing else changes.
+tag write                    no S1 work
+============================ =====================================================================
+
+A replayed wait-queue head skips the wait-queue search, because it is the oldest entry. If it
+must wait again it stays at the head, not armed. It leaves the queue in S1 when it completes.
+Because a fill is the only event that can clear a pending bit or free an MSHR, arming every
+entry at each fill is enough: an entry never waits for an event that has already happened.
+
+Victim choice and pseudo-LRU. The tree has a root bit ``p0`` and a bit for each pair, ``p1``
+for ways 0 and 1 and ``p2`` for ways 2 and 3. The bits point toward the less recently used
+side: ``p0 = 0`` points at ways 0 and 1, ``p1 = 0`` at way 0, ``p2 = 0`` at way 2. Making way
+``w`` most recently used points every bit on its path away from it. The victim is the lowest
+invalid way that is not pending; else the way the tree points at, if not pending; else the
+other way of that pair, if not pending; else the lowest way of the other pair that is not
+pending. The LRU half, for the scanner, is the pair that ``p0`` points at.
+
+Tag writes. The tag macros have one port and no write mask, so a tag write stores a whole
+64-bit word, both ways of one macro, built in S1 from the tags that S1 saw. The allocation's
+tag write is queued at the end of S1 and takes the next free S0 slot at priority 2. Until it
+has been written, an operation in S1 with the same set takes that macro's word from the
+newest matching tag-write queue entry instead of from the macro. Two allocations to one set in
+flight are thus built on each other.
+
+Dirty-row table and scanner
+---------------------------
+
+The table counts dirty lines per DRAM row. Entry ``h(R)`` holds two ways of
+``{row, count}`` (27 and 5 bits), with a valid flop per way that a core reset clears.
+
+* A line that turns dirty (write hit on a clean line, write miss) counts up its row. A dirty
+  line that leaves (a dirty victim's writeback, a scan clean) counts its row down.
+* Count up: a matching way adds one, saturating at 31. Without a match, an invalid way is
+  taken (way 0 first), else the way with the smaller count (way 0 on a tie), with count 1.
+* Count down: a matching way subtracts one; at 0 its valid flop clears. Without a match
+  nothing changes.
+* Updates pass a queue and take one cycle each: a read of the entry, then the write at the end
+  of the next cycle. An update to the entry being written takes the written value, since the
+  macro returns the old word when one address is read and written at one edge.
+* Every count up whose result is at or above ``cfg_threshold`` puts the row into the
+  pending-row queue, unless the row is already there or the queue is full.
+* While the queue has a row, ``cfg_scan_enable`` and ``cfg_scan_credit`` are high, the scanner
+  offers scan steps for sets ``{k, g(R)}``, k = 0 to 15, at the lowest priority, and drops the
+  row after the sixteenth step has entered S0.
+
+Outbound and responses
+----------------------
+
+The VWQ holds flits in the order S3 queued them. A read miss is one beat of 256 bits
+(``out_last`` high), and a writeback two, low half first. The slice offers one beat a cycle on
+``out_*`` and removes the flit after its last beat is taken. The response queue sends one
+response a cycle on ``rsp_*``; the first entry is the output register, so an empty queue
+shows a response the cycle after S3.
+
+The top
+-------
+
+============================ ====================================================================
+unit                         operation
+============================ ====================================================================
+NoC ingress                  One-entry skid buffer with registered ``noc_req_ready``, then the
+                             ingress register. The slice hash picks the slice. A request moves
+                             on only with a credit of its slice (4 each after reset).
+request fan-out              One register per half of the spine (slices 0, 1, 4, 5 west and 2,
+                             3, 6, 7 east), a bus and a valid for each slice.
+response gather              A 2:1 merge between the north and south slice of each column,
+                             then a 2:1 chain node at column 1 (columns 0 and 1) and at column
+                             2 (columns 2 and 3), then a 2:1 into the NoC response register.
+                             Each node is a two-entry buffer with registered ready and
+                             round-robin choice, so the gather sustains one response a cycle.
+writeback lanes              Two 256-bit lanes, west (columns 0 and 1) and east (2 and 3).
+                             Column merges and a lane node, each a two-entry buffer, switch
+                             between inputs only after a ``out_last`` beat.
+controller link              Each lane's beats are assembled into lines, and the two lanes are
+                             taken in turn onto ``mc_tx_*`` when a transmit credit is held, so
+                             two busy lanes give one line a cycle. Fills land in a receive
+                             buffer of ``MC_RX_CREDITS`` lines and go out as two beats on the
+                             fill bus to the slice named by the tag, with that slice's fill
+                             credit (2 each after reset).
+register block               AXI4-Lite on ``reg_clk``; configuration flops are re-timed once on
+                             ``clk`` in the top and again at the slice's inputs.
+event counters               Four 32-bit counters on ``clk``, each adding the popcount of eight
+                             registered slice pulses.
+============================ ====================================================================
+
+Clocks and resets
+-----------------
+
+``clk`` comes from the port. ``reg_clk`` is ``clk`` through an ``msc_clock_gate`` whose
+enable is a toggle flop, so it pulses on every other ``clk`` cycle: period 2.5 ns, created as
+a generated clock with edges 1, 2 and 5 of ``clk``. ``reg_phase`` is a flopped copy of the
+toggle. In test mode the gate's enable is forced high, so the register logic shifts and
+captures on ``clk``. Crossings between ``clk`` and ``reg_clk`` are single-cycle paths of one
+synchronous clock family.
+
+Resets are synchronized on ``clk`` by ``msc_sync`` and then act synchronously, because no
+ASAP7 scan flop has an asynchronous reset. The register reset is extended in the ``clk``
+domain by a counter that releases it only after ``reg_clk`` has pulsed four times with
+``reg_rst_n`` high. The divider's toggle is cleared only while both synchronized resets are
+asserted, so a core reset alone never stops ``reg_clk``. The top passes its synchronized core
+reset to each slice through one flop, and the slice registers it again before use. The cycle
+rules at the ports are in the Jarrah-MSC interface, section Resets.
+
+Test
+----
+
+Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1,
+``scan_en`` free, every clock at 10 ns). All flops are scan flops, stitched by location into
+chains of at most 2,000 flops: 16 chains per slice and 16 in the top, each on its own
+``scan_in``/``scan_out`` pair. Clock gates take ``scan_en`` on their test enable.
