@@ -1,0 +1,20 @@
+// Tag SRAM, one 128x64 single-port macro
+module msc_sram_tag (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [6:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
