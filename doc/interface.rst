@@ -149,9 +149,10 @@ port                dir width  meaning
 =================== === ====== ===============================================================
 
 The block takes one write and one read at a time. The write address and data may come in
-either order or together; the write takes effect in the ``reg_clk`` cycle after both are held,
-and ``axi_bvalid`` rises in the next. A read returns data one ``reg_clk`` cycle after the
-address is taken. Addresses not in the table below read as zero and ignore writes, with an
+either order or together; the write takes effect at the ``reg_clk`` edge after both are held,
+and ``axi_bvalid`` rises at the next edge. A read loads its data at the edge that takes the
+address, and ``axi_rvalid`` is high in the next cycle. The ready outputs stay low until the
+response has been taken. Addresses not in the table below read as zero and ignore writes, with an
 OKAY response. Byte strobes apply to writable fields.
 
 ======= =============== ====== ===== =========================================================
@@ -217,13 +218,17 @@ configuration registers keep their values and the register bus keeps working. Fi
 from before the reset that still arrive are dropped.
 
 A register reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the configuration
-registers to their reset values and holds the AXI ready and valid outputs low, from ``E2`` until
-the register logic leaves reset. The register logic stays in reset for at least four
+registers to their reset values and holds the AXI ready and valid outputs low until the
+register logic leaves reset. Because these outputs come from ``reg_clk`` flops alone (a ``clk``
+flop could not meet the 1,100 ps output budget), the window starts at the first ``reg_clk``
+edge at or after ``E3``: transfers that complete at that edge or earlier are dropped, and the
+outputs are low after it. The register logic stays in reset for at least four
 ``reg_clk`` cycles after the synchronized input falls. The cache keeps running on the reset
 configuration. An AXI transfer in progress when the reset comes is dropped.
 
-With both resets low, the ``reg_clk`` divider stops with its state cleared, and ``reg_phase``
-is low. When ``rst_n`` is released, ``reg_clk`` starts, and the register logic leaves reset
+With both resets low, the ``reg_clk`` divider stops with its state cleared once both
+synchronized resets have been asserted for two edges, so the last ``reg_clk`` pulse comes at
+``E3`` or ``E4`` and ``reg_phase`` is low after ``E5``. When ``rst_n`` is released, ``reg_clk`` starts, and the register logic leaves reset
 only after it has run four cycles with ``reg_rst_n`` released. This makes a release of both
 resets together safe at power-up.
 

@@ -117,7 +117,8 @@ write miss                   needs a way that is not pending, else waits, not ar
 fill                         valid sets, pending clears, the way becomes most recently used and
                              the MSHR is freed. S2 writes the line from the fill buffer, and S3
                              answers the MSHR's read with the fill data. Every wait-queue entry
-                             is armed. A fill for an idle MSHR is dropped in the fill buffer.
+                             is armed. A fill whose MSHR is idle in the cycle after its first
+                             beat, or when it completes, is dropped in the fill buffer.
 scan step                    a way that is valid, dirty and holds the scanned row, in the LRU
                              half, is cleaned: dirty clears, S2 reads it, S3 queues the
                              writeback. Nothing else changes.
@@ -144,6 +145,31 @@ has been written, an operation in S1 with the same set takes that macro's word f
 newest matching tag-write queue entry instead of from the macro. Two allocations to one set in
 flight are thus built on each other.
 
+Places and timing details
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Places that an S1 outcome leaves unused come back one cycle after S1, from registered S1
+  results. A VWQ or update-queue place used by a push comes back at the push edge, the same
+  edge at which ``free_count`` or ``update_free`` changes.
+* A response place comes back one cycle after ``rsp_valid`` and ``rsp_ready`` meet, because the
+  pop is registered. One slice alone therefore answers four hits in seven cycles; the block's
+  rate comes from spreading lines over the eight slices.
+* A request-queue entry or a fill line is freed, and its credit pulsed, when the arbiter takes
+  it. The line is read in S0 straight into the S1 register, so the top must not send into a
+  freed place before the cycle after it sees the credit, which a registered credit counter
+  ensures.
+* A tag-write entry leaves at the end of its S0 cycle and forwards to S1 until then. If a hold
+  finds a tag write in S0, the write has already happened and S0 becomes a bubble.
+* In a hold, the first half reads the victim, and in S3 queues its writeback and both
+  dirty-row updates (down for the victim's row, up for the new row). The second half carries
+  its own row, group and id, does no S1 work, writes the line in S2 and acknowledges in S3.
+* The VWQ's ``push0`` carries writebacks and ``push1`` read misses, so a dirty victim's
+  writeback is queued ahead of its miss in the same edge. A writeback's address is
+  ``{row, set[6:3], slice ^ f(row)}``. A pushed flit reaches ``out_valid`` two cycles later.
+* At most one replay is in flight, so a replay can start every third cycle at most.
+* Event pulses leave one cycle after S3.
+* Reset clears the valid, dirty, pending and pseudo-LRU bits.
+
 Dirty-row table and scanner
 ---------------------------
 
@@ -164,6 +190,15 @@ The table counts dirty lines per DRAM row. Entry ``h(R)`` holds two ways of
 * While the queue has a row, ``cfg_scan_enable`` and ``cfg_scan_credit`` are high, the scanner
   offers scan steps for sets ``{k, g(R)}``, k = 0 to 15, at the lowest priority, and drops the
   row after the sixteenth step has entered S0.
+
+Table details. The update queue holds 8 updates and takes up to two a cycle (the count down
+first). The last written word and its index are kept so that the next update to that entry
+uses it. If both ways of an entry matched a row, way 0 would be taken. A count down from 1
+frees the way. Pending-row queue entries keep ``g(R)``, and the duplicate and full tests see
+the queue as it was at the start of the cycle, so a row that crosses again in the cycle its
+own walk ends is not queued. ``step_valid`` follows ``cfg_scan_enable`` and
+``cfg_scan_credit`` one cycle late. An update reaches the crossing test three cycles after it
+is queued.
 
 Outbound and responses
 ----------------------
@@ -230,3 +265,18 @@ Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode``
 ``scan_en`` free, every clock at 10 ns). All flops are scan flops, stitched by location into
 chains of at most 2,000 flops: 16 chains per slice and 16 in the top, each on its own
 ``scan_in``/``scan_out`` pair. Clock gates take ``scan_en`` on their test enable.
+
+Protocol models
+---------------
+
+The ordering and replay rules were model-checked before the RTL of the tag pipeline, MSHRs,
+VWQ and link, in one model of the messages and one of the tag pipeline cycle by cycle. Both
+pass at their cut-down sizes; the Jarrah-MSC protocol models page gives what they hold, what
+they leave out and their figures. The message model found that a fill of a read from before a
+core reset could be taken as the data of a new miss on the same MSHR, when the idle test was
+made only as the fill left the buffer. The rule above, with the test one cycle after the first
+beat, is the fix, and the controller's drop of every request at a core reset remains a
+requirement of the integration. The models also showed that a waiting head can be overtaken
+by new misses for as long as they keep coming, because the arbiter sees a fill's arming one
+cycle late. That is not a deadlock, but no bound on the wait is given.
+

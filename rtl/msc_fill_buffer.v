@@ -1,6 +1,7 @@
 // Fill buffer: collects the two beats of a fill into one of two lines and hands
 // complete lines to the tag pipeline in arrival order, dropping a line whose MSHR
-// is idle. A line is freed, with a credit to the top, when the arbiter takes it,
+// was idle in the cycle after its first beat or is idle when it completes. A line
+// is freed, with a credit to the top, when the arbiter takes it,
 // and read in S0. A new beat lands in it no earlier than the edge that ends the
 // cycle after S0, the last edge at which S1 loads the line.
 module msc_fill_buffer (
@@ -22,6 +23,8 @@ module msc_fill_buffer (
 );
 
   reg  [1:0]   complete;
+  reg  [1:0]   fresh;
+  reg  [1:0]   stale;
   reg          last_beat;
   reg          write_line;
   reg          read_line;
@@ -31,6 +34,8 @@ module msc_fill_buffer (
   wire [1:0]   keep;
   wire         head_complete;
   wire         head_busy;
+  wire         head_stale;
+  wire [1:0]   first_beat;
   wire         drop;
   wire         free;
   wire [2*3-1:0]   line_mshr;
@@ -47,6 +52,23 @@ module msc_fill_buffer (
   always @(posedge clk) begin
     complete <= keep | (current_select & {2{fill_valid & fill_beat}});
     last_beat <= fill_valid & fill_beat & rst_n;
+  end
+
+  // A fill of a read from before a core reset can meet a new miss on the same
+  // MSHR, so the MSHR is checked one cycle after the first beat as well.
+  assign first_beat = current_select & {2{fill_valid & ~fill_beat}};
+
+  always @(posedge clk) begin
+    fresh <= first_beat;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 2'b00;
+    end else begin
+      stale[0] <= fresh[0] ? ~mshr_busy[line_mshr[2:0]] : stale[0] & ~first_beat[0];
+      stale[1] <= fresh[1] ? ~mshr_busy[line_mshr[5:3]] : stale[1] & ~first_beat[1];
+    end
   end
 
   always @(posedge clk) begin
@@ -105,8 +127,9 @@ module msc_fill_buffer (
   assign head_line = read_line;
   assign read_data = line_data[read_index*512 +: 512];
   assign head_busy = mshr_busy[head_mshr];
-  assign head_ready = head_complete & head_busy;
-  assign drop = head_complete & ~head_busy;
+  assign head_stale = |(stale & read_select);
+  assign head_ready = head_complete & head_busy & ~head_stale;
+  assign drop = head_complete & (~head_busy | head_stale);
   assign free = take | drop;
 
 endmodule
