@@ -68,6 +68,8 @@
       "+test=flow",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=workload"
     ]
   },
