@@ -233,7 +233,8 @@ controller link              Each lane's beats are assembled into lines, and the
                              two busy lanes give one line a cycle. Fills land in a receive
                              buffer of ``MC_RX_CREDITS`` lines and go out as two beats on the
                              fill bus to the slice named by the tag, with that slice's fill
-                             credit (2 each after reset).
+                             credit (2 each after reset). The west half's beats pass one more
+                             register, because it lies up to 700 um from the link.
 register block               AXI4-Lite on ``reg_clk``; configuration flops are re-timed once on
                              ``clk`` in the top and again at the slice's inputs.
 event counters               Four 32-bit counters on ``clk``, each adding the popcount of eight

@@ -98,6 +98,39 @@ module jarrah_msc #(
   wire [7:0]   evt_writeback;
   wire [7:0]   evt_scan_clean;
 
+  // West fill register
+  // The west half lies up to 700 um from the link at the east end, so its fill beats take
+  // one more register on the way. The link's fill credits already allow for the delay.
+  wire         west_fill_clock;
+  reg  [3:0]   west_fill_valid;
+  reg  [2:0]   west_fill_mshr;
+  reg          west_fill_beat;
+  reg  [255:0] west_fill_data;
+  wire         west_fill_load;
+
+  assign west_fill_load = fill_valid[0] | fill_valid[1] | fill_valid[4] | fill_valid[5];
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      west_fill_valid <= 4'b0000;
+    end else begin
+      west_fill_valid <= {fill_valid[5], fill_valid[4], fill_valid[1], fill_valid[0]};
+    end
+  end
+
+  msc_clock_gate u_west_fill_gate (
+    .clk         (clk),
+    .enable      (west_fill_load),
+    .test_enable (scan_en),
+    .gclk        (west_fill_clock)
+  );
+
+  always @(posedge west_fill_clock) begin
+    west_fill_mshr <= fill_mshr;
+    west_fill_beat <= fill_beat;
+    west_fill_data <= fill_data;
+  end
+
   // Configuration re-timed on clk
   wire       reg_scan_enable;
   wire [4:0] reg_threshold;
@@ -189,10 +222,10 @@ module jarrah_msc #(
     .rsp_write       (slice_response[0][524]),
     .rsp_id          (slice_response[0][523:512]),
     .rsp_data        (slice_response[0][511:0]),
-    .fill_valid      (fill_valid[0]),
-    .fill_mshr       (fill_mshr),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[0]),
+    .fill_mshr       (west_fill_mshr),
+    .fill_beat       (west_fill_beat),
+    .fill_data       (west_fill_data),
     .fill_credit     (fill_credit[0]),
     .out_valid       (out_valid[0]),
     .out_ready       (out_ready[0]),
@@ -228,10 +261,10 @@ module jarrah_msc #(
     .rsp_write       (slice_response[1][524]),
     .rsp_id          (slice_response[1][523:512]),
     .rsp_data        (slice_response[1][511:0]),
-    .fill_valid      (fill_valid[1]),
-    .fill_mshr       (fill_mshr),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[1]),
+    .fill_mshr       (west_fill_mshr),
+    .fill_beat       (west_fill_beat),
+    .fill_data       (west_fill_data),
     .fill_credit     (fill_credit[1]),
     .out_valid       (out_valid[1]),
     .out_ready       (out_ready[1]),
@@ -345,10 +378,10 @@ module jarrah_msc #(
     .rsp_write       (slice_response[4][524]),
     .rsp_id          (slice_response[4][523:512]),
     .rsp_data        (slice_response[4][511:0]),
-    .fill_valid      (fill_valid[4]),
-    .fill_mshr       (fill_mshr),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[2]),
+    .fill_mshr       (west_fill_mshr),
+    .fill_beat       (west_fill_beat),
+    .fill_data       (west_fill_data),
     .fill_credit     (fill_credit[4]),
     .out_valid       (out_valid[4]),
     .out_ready       (out_ready[4]),
@@ -384,10 +417,10 @@ module jarrah_msc #(
     .rsp_write       (slice_response[5][524]),
     .rsp_id          (slice_response[5][523:512]),
     .rsp_data        (slice_response[5][511:0]),
-    .fill_valid      (fill_valid[5]),
-    .fill_mshr       (fill_mshr),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_valid      (west_fill_valid[3]),
+    .fill_mshr       (west_fill_mshr),
+    .fill_beat       (west_fill_beat),
+    .fill_data       (west_fill_data),
     .fill_credit     (fill_credit[5]),
     .out_valid       (out_valid[5]),
     .out_ready       (out_ready[5]),
