@@ -1,0 +1,68 @@
+# jarrah_msc layout settings, read by OpenROAD-flow-scripts
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/msc_slice/views
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = jarrah_msc
+export DESIGN_NICKNAME = jarrah_msc
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/jarrah_msc.sdc
+export SDC_MODE        = layout
+
+# Runs must repeat exactly, so the thread count is fixed.
+export NUM_CORES = 4
+
+# Libraries and corners
+# The slices are the placed slice's abstract, with one timing view per corner.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export ADDITIONAL_LEFS += $(SLICE_VIEWS)/msc_slice.lef
+export ADDITIONAL_LIBS += $(SLICE_VIEWS)/msc_slice_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/msc_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/msc_slice_FF.lib
+
+# Cells kept out: the platform's list, then every flop without a scan twin. The platform
+# assigns its list plainly, so ours must override it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Floorplan
+# The outline follows from the slice (top_outline.tcl): two rows of four slices, plain
+# channels between them, and the spine sized by its worst cut.
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_outline.tcl
+export CORE_MARGIN_UM      = 1.08
+export TOP_EDGE_GAP        = 4
+export TOP_SLICE_CHANNEL   = 10
+export SPINE_HEIGHT        = 90
+export TOP_M7_PITCH        = 15
+export TOP_M7_RESERVED     = 5
+export TOP_M7_VDD_OFFSET   = 7.5
+export TOP_M7_VSS_OFFSET   = 12.5
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M7
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement and scan
+# The top's own flops form chains 128 to 143; the slices' chains pass through in the RTL.
+export PLACE_DENSITY                  = 0.55
+export SCAN_CHAINS                    = 16
+export SCAN_MAX_FLOPS                 = 2000
+export SCAN_FIRST_CHAIN               = 128
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Repair and reports
+export HOLD_SLACK_MARGIN   = 20
+export SKIP_REPORT_METRICS = 1
