@@ -1,0 +1,54 @@
+# Jarrah-MSC build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/unit/unit.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help test ci ci-function ci-mutants ci-early ci-floorplan synth-top-early
+
+help:
+	@echo "make test             the checks that CI runs on every landing"
+	@echo "make unit             SRAM model and clock-gate unit tests"
+	@echo "make model            protocol and pipeline models (outside CI)"
+	@echo "make place-slice      the slice through detailed placement"
+	@echo "make place-top        the top through detailed placement"
+
+# CI entry
+test: ci
+
+ci: ci-function ci-mutants unit ci-slice-gpl ci-equivalence ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+# Lock, design description and testbench at both levels
+ci-function:
+	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_msc_slice
+	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_jarrah_msc
+
+# Mutants, drawn over every module of the design
+ci-mutants:
+	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/ci_jarrah_msc_mutants
+
+# Constraints and taps before routing: the slice on its placed DEF, the top on its netlist
+ci-early: $(SLICE_RESULTS)/3_3_place_gp.def $(TOP_WORK)/synth_early/jarrah_msc.v
+	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.def \
+	  --out $(BUILD)/signoff/ci_msc_slice_early
+	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --early $(TOP_WORK)/synth_early/jarrah_msc.v \
+	  --out $(BUILD)/signoff/ci_jarrah_msc_early
+
+# The top's netlist with the slice as a plain black box, which needs no slice views
+$(TOP_WORK)/synth_early/jarrah_msc.v: $(RTL_FILES) constraints/jarrah_msc.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) -top jarrah_msc -out $(@D) -sdc constraints/jarrah_msc.sdc -rtl "$(RTL_FILES)" \
+	  -blackbox msc_slice > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
+
+synth-top-early: $(TOP_WORK)/synth_early/jarrah_msc.v
+
+# Floorplan, pin, macro, scan and layer targets held on the placed slice
+ci-floorplan: check-floorplan-slice
