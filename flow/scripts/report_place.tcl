@@ -36,6 +36,7 @@ close $summary
 set report $::env(REPORTS_DIR)/3_6_place_timing.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 foreach corner $::env(CORNERS) {
   report_checks -corner $corner -path_delay max -group_path_count 10 -digits 1 \
