@@ -267,6 +267,65 @@ Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode``
 chains of at most 2,000 flops: 16 chains per slice and 16 in the top, each on its own
 ``scan_in``/``scan_out`` pair. Clock gates take ``scan_en`` on their test enable.
 
+Floorplan
+---------
+
+Slice. The slice is a rectangle with all its signal pins on the spine side (south; the south
+row of the top is mirrored, so its pins face north onto the same spine). The eight data SRAMs
+stand along the far edge as four facing pairs, one of each pair mirrored, so that each pair's
+pins share one channel that opens toward the logic; group 0 is the west four and group 1 the
+east four. The tag SRAMs and the dirty-row table sit in the middle beside the state array,
+and the queues and pin registers lie along the spine side. Pins are on M3 and M5, grouped by
+interface in the order of the spine's buses, with ``clk`` in the middle. The slice routes on
+M1 to M6; its supply pins are its M6 straps, and M5 straps cross the SRAMs.
+
+The outline is set from the synthesized area at 47% utilization (cells and macros over the
+core). Synthesis gives 6,757 um2 of cells and 12,239 um2 of SRAMs, so the core needs about
+40,400 um2. The width is fixed first: a slice of 215 um and a 10 um channel make a pitch of
+225 um, fifteen periods of the top's 15 um M7 pattern, so every slice sees the straps at the
+same places. The height then follows as 207.63 um, which with the core margin of 1.08 um gives
+47.0% at the floorplan.
+
+Top. Four slices a row at that 225 um pitch, plain 10 um channels (limit 12 um), the north
+row as placed and the south row mirrored about the x axis. The spine between the rows is
+sized by its worst cut, between columns 2 and 3, where the east request bus (559 wires), the
+fill bus (264), both outbound lanes (about 600), column 3's responses (525) and about 70
+control wires cross, some 2,000 in all. The horizontal layers M2, M4 and M6 give about 64
+tracks a micrometre together; with a third of them left for signals after rails, straps and
+vias, 2,000 wires need about 90 um, so the die is 900.16 x 507.42 um. The NoC logic sits in the
+middle of the spine below its pins (north, over slices 1 and 2), the link logic at the east
+end under column 3 (pins east at the spine), and the register block at the west end with the
+clock, reset and test pins.
+
+M7 repeats every 15 um across the die: a 5 um band kept free by a routing blockage for the
+chip's NoC links (a third of the tracks), and 10 um for the top, holding one VDD and one VSS
+strap and the top's M7 signals. The top's supply pins are its M7 straps, which drop to the
+slices' M6 straps.
+
+IR drop is 2.5% of the supply in all, shared out as 1.0% inside a slice and 1.5% in the top's
+grid, both at SS. The slice's own run takes its sources where the top's M7 straps cross its M6
+straps (VDD at 7.5 um and VSS at 12.5 um in each 15 um period), so the M6 run between landings
+is counted in the slice. The top's run takes each slice's power from the slice's own sign-off
+run, which counts its SRAMs (8 x 7 + 2 x 2.5 + 2 = 63 mW) and its cells at the workload's
+activity, drawn at the slice's M6 supply pins; its feed points are where an assumed chip M8
+grid crosses the top's M7 straps, as the integration notes state.
+
+Sizes
+-----
+
+============ ============================ ====================== =====================
+level        cells (first synthesis)      ``cells`` in limits    macros
+============ ============================ ====================== =====================
+``msc_slice`` 35,069 (``VWQ_DEPTH`` 8)    56,000                 11
+``jarrah_msc`` 40,815 (own cells)         32,000                 8 slices
+all levels   321,400                                             88 SRAMs
+============ ============================ ====================== =====================
+
+The plan estimated 28,000 cells a slice and 16,000 in the top. The write queue is about 1,000
+cells an entry rather than 750, and the top's registered gather and lanes alone hold 16,000
+flops, so both estimates are corrected to the figures above; the run record on sizes gives
+the breakdown. ``VWQ_DEPTH`` is 8, the depth in the accepted range nearest the estimate.
+
 Protocol models
 ---------------
 
