@@ -110,7 +110,7 @@ var
   resetsLeft: 0..1;
   lateFill: Fill;
 
--- helpers
+-- procedures
 
 function Older(a: Age): Age;
 begin

@@ -146,7 +146,7 @@ var
   requestsLeft: 0..REQUESTS;
   scansLeft: 0..SCANS;
 
--- helpers
+-- procedures
 
 function Older(a: Age): Age;
 begin
