@@ -6,6 +6,9 @@ module jarrah_msc_tb;
 
   localparam int ERROR_LIMIT = 20;
   localparam int HIT_LATENCY = 11;
+  localparam int RELEASE_EDGES = 5;
+  localparam int LATE_FILL_FIRST_OFFSET = -1;
+  localparam int LATE_FILL_LAST_OFFSET = 6;
 
   // clock, resets and run options
   real        period_ns;
@@ -199,6 +202,7 @@ module jarrah_msc_tb;
   logic [31:0] register_rdata_last;
   longint first_accept_after_reset;
   longint register_ready_after_reset;
+  int     release_edges;
 
   initial begin
     core_fall_cycle = 0;
@@ -210,6 +214,7 @@ module jarrah_msc_tb;
     phase_last = 1'b0;
     first_accept_after_reset = -1;
     register_ready_after_reset = -1;
+    release_edges = -1;
   end
 
   // traffic from a pool of lines
@@ -372,6 +377,23 @@ module jarrah_msc_tb;
         (axi_awready === 1'b1 || axi_arready === 1'b1 || axi_wready === 1'b1))
       register_ready_after_reset = cycle - reg_rise_cycle;
 
+    // register release: four reg_clk cycles from E3 of the rise keep the logic in reset, and the
+    // readies rise at the fifth reg_clk edge, so they are low before it and high after it
+    if (release_edges >= 0 && cycle >= reg_rise_cycle + 3) begin
+      if (reg_phase === 1'b1) release_edges++;
+      if (release_edges < RELEASE_EDGES) begin
+        if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b00000)
+          fail($sformatf("register bus outputs %b (awready wready arready bvalid rvalid) after %0d reg_clk edges from E3 of the register release in cycle %0d, expected low until edge %0d",
+                         {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}, release_edges, reg_rise_cycle,
+                         RELEASE_EDGES));
+      end else begin
+        if ({axi_awready, axi_wready, axi_arready} !== 3'b111)
+          fail($sformatf("register readies %b (awready wready arready) after reg_clk edge %0d from E3 of the register release in cycle %0d, expected all high",
+                         {axi_awready, axi_wready, axi_arready}, release_edges, reg_rise_cycle));
+        release_edges = -1;
+      end
+    end
+
     // reg_phase: low with both resets held, alternating otherwise
     if (both_high_cycle < both_low_cycle) begin
       if (cycle >= both_low_cycle + 6 && reg_phase !== 1'b0)
@@ -530,7 +552,7 @@ module jarrah_msc_tb;
   //--------------------------------------------------------------------------------------------
   // Address state and background traffic
 
-  bit [26:0] row_cursor;
+  bit        rows_used [bit [26:0]];
   bit        h_taken [int];
 
   always @(negedge clk) begin
@@ -569,6 +591,7 @@ module jarrah_msc_tb;
       if (register && !reg_rst_n) begin
         reg_rise_cycle = cycle;
         register_ready_after_reset = -1;
+        release_edges = 0;
       end
       if (!core && !register && (rst_n || reg_rst_n)) both_low_cycle = cycle;
       if ((core || register) && !rst_n && !reg_rst_n) both_high_cycle = cycle;
@@ -698,13 +721,40 @@ module jarrah_msc_tb;
     //--------------------------------------------------------------------------------------------
     // Addresses
 
-    // a new row of the given g(R), with a dirty-row table index no other such row has
+    // A new random row of the given g(R), with a dirty-row table index no other such row has.
+    // Random rows vary every bit that the folds read.
     function bit [26:0] fresh_row(bit [2:0] g);
+      bit [26:0] row;
       if (h_taken.num() > 100) h_taken.delete();
-      do row_cursor++;
-      while (hash_g(row_cursor) != g || h_taken.exists(int'(hash_h(row_cursor))));
-      h_taken[int'(hash_h(row_cursor))] = 1'b1;
-      return row_cursor;
+      do begin
+        row = 27'(random.next());
+        row[2:0] = row[2:0] ^ hash_g(row) ^ g;
+      end while (rows_used.exists(row) || h_taken.exists(int'(hash_h(row))));
+      rows_used[row] = 1'b1;
+      h_taken[int'(hash_h(row))] = 1'b1;
+      return row;
+    endfunction
+
+    // a dirty-row table index that no row handed out so far has
+    function bit [6:0] fresh_index();
+      bit [6:0] index;
+      if (h_taken.num() > 100) h_taken.delete();
+      do index = 7'(random.next());
+      while (h_taken.exists(int'(index)));
+      h_taken[int'(index)] = 1'b1;
+      return index;
+    endfunction
+
+    // a new random row of the given g(R) and index h(R), with R[20] clear
+    function bit [26:0] shared_row(bit [2:0] g, bit [6:0] index);
+      bit [26:0] row;
+      do begin
+        row = 27'(random.next());
+        row[20] = 1'b0;
+        row[6:0] = row[6:0] ^ hash_h(row) ^ index;
+      end while (hash_g(row) != g || rows_used.exists(row));
+      rows_used[row] = 1'b1;
+      return row;
     endfunction
 
     function void write_row(bit [26:0] row, int columns);
@@ -778,8 +828,7 @@ module jarrah_msc_tb;
       wait_cycles(4);
       if (first_accept_after_reset >= 0) fail("a request was accepted before the core logic left reset");
       reg_expect(REG_ID, REG_ID_VALUE, "after power-up");
-      if (register_ready_after_reset > 24)
-        fail($sformatf("register bus ready %0d cycles after both resets rose together", register_ready_after_reset));
+      $display("register bus ready %0d cycles after both resets rose together", register_ready_after_reset);
     endtask
 
     // read of a line that hits, alone: exactly HIT_LATENCY cycles from acceptance to noc_rsp_valid
@@ -1049,6 +1098,181 @@ module jarrah_msc_tb;
 
       wait_quiet(16, 2000, "end of the collision run");
       check_counters("collision run");
+
+      single_replay_case();
+      tag_forwarding_case();
+      wait_order_case();
+      check_counters("collisions in set 73 of slice 4");
+    endtask
+
+    // The cases below start from an empty cache, on lines of slice 4, set 73, where writes to an
+    // empty set take ways 0 to 3 in order and leave the tree pointing at way 0.
+    localparam line_addr_t LINE_A = 34'h0_0000_00CD;
+    localparam line_addr_t LINE_B = 34'h0_0000_204D;
+    localparam line_addr_t LINE_C = 34'h0_0008_004D;
+
+    function line_addr_t set_73_line();
+      return line_at(fresh_row(3'd1), 3'd4, 4'd9);
+    endfunction
+
+    function int reads_since(int mark);
+      int count;
+      count = 0;
+      for (int i = mark; i < ref_model.flit_log.size(); i++) if (!ref_model.flit_log[i].write) count++;
+      return count;
+    endfunction
+
+    // the writeback of a victim leaves before the read request of the same line
+    function void expect_writeback_first(int mark, line_addr_t line, string what);
+      int writeback;
+      int read;
+      writeback = flit_index(mark, 1'b1, line);
+      read = flit_index(mark, 1'b0, line);
+      if (writeback < 0 || read < 0 || writeback > read)
+        fail($sformatf("%s: line %h has writeback at link flit %0d and read request at %0d, expected the writeback first",
+                       what, line, writeback, read));
+    endfunction
+
+    // A dirty line A is evicted by a read of B. A read of A misses and its fill is held, and a
+    // second read of A waits behind it. The fill of B, then that of A, arm the waiting read, which
+    // must be served exactly once with the data written to A.
+    task single_replay_case();
+      line_addr_t fillers[3];
+      line_addr_t expected[$];
+      int         mark;
+
+      if (slice_of(LINE_B) != 3'd4 || set_of(LINE_B) != 7'd73 || slice_of(LINE_C) != 3'd4 || set_of(LINE_C) != 7'd73)
+        fail("the address hashes do not place lines 204D and 8004D in slice 4, set 73");
+      wait_quiet(16, 2000, "before a core reset");
+      core_reset_pulse();
+      for (int i = 0; i < 3; i++) fillers[i] = set_73_line();
+      request_write(LINE_A);
+      request_read(LINE_A);
+      for (int i = 0; i < 3; i++) request_read(fillers[i]);
+      wait_quiet(8, 1000, "line A dirty in way 0 of a full set");
+
+      mark = ref_model.flit_log.size();
+      hold_fills = 1'b1;
+      request_read(LINE_B);
+      wait_reads_at_controller(1, 200, "read of B evicting A");
+      request_read(LINE_A);
+      wait_reads_at_controller(2, 200, "read of A after its eviction");
+      request_read(LINE_A);
+      wait_cycles(40);
+      if (ref_model.outstanding_count() != 3)
+        fail($sformatf("%0d of 3 reads answered before their fills", 3 - ref_model.outstanding_count()));
+      expect_writeback_first(mark, LINE_A, "read of B over dirty A, then a read of A");
+      fill_order = 2;
+      hold_fills = 1'b0;
+      wait_quiet(16, 1000, "a waiting read replayed");
+      fill_order = 0;
+      expected = '{LINE_A};
+      expect_writebacks(mark, expected, "read of B over dirty A");
+      if (reads_since(mark) != 2) fail($sformatf("%0d read requests for reads of B and A, expected 2", reads_since(mark)));
+    endtask
+
+    // Set 73 full of dirty lines. A write of C evicts A with a hold, and reads of A and C follow
+    // in the next cycles, so they pass S1 before the tag write. Then a read miss of C2 evicts B,
+    // with a read of C2 and of B right behind it. Fills make their way most recently used too.
+    task tag_forwarding_case();
+      line_addr_t line_d;
+      line_addr_t line_e;
+      line_addr_t line_c2;
+      line_addr_t expected[$];
+      int         mark;
+
+      wait_quiet(16, 2000, "before a core reset");
+      core_reset_pulse();
+      line_d = set_73_line();
+      line_e = set_73_line();
+      line_c2 = set_73_line();
+      request_write(LINE_A);
+      request_write(LINE_B);
+      request_write(line_d);
+      request_write(line_e);
+      wait_quiet(8, 1000, "set 73 full of dirty lines");
+
+      // C takes way 0 from A; the read of A then evicts D from way 2
+      mark = ref_model.flit_log.size();
+      request_write(LINE_C);
+      request_read(LINE_A);
+      request_read(LINE_C);
+      wait_quiet(16, 1000, "write of C over dirty A, with reads behind it");
+      expected = '{LINE_A, line_d};
+      expect_writebacks(mark, expected, "write of C over dirty A, then a read of A");
+      expect_writeback_first(mark, LINE_A, "write of C over dirty A, then a read of A");
+      if (reads_since(mark) != 1 || flit_index(mark, 1'b0, LINE_A) < 0)
+        fail("the read of A behind the write of C over it must be the only read request");
+
+      // the fill of A in way 2 points the tree at way 1: C2 takes it from B, and the read of B
+      // then evicts E from way 3
+      mark = ref_model.flit_log.size();
+      request_read(line_c2);
+      request_read(line_c2);
+      request_read(LINE_B);
+      wait_quiet(16, 1000, "read miss of C2 over dirty B, with reads behind it");
+      expected = '{LINE_B, line_e};
+      expect_writebacks(mark, expected, "read of C2 over dirty B, then a read of B");
+      expect_writeback_first(mark, LINE_B, "read of C2 over dirty B, then a read of B");
+      if (reads_since(mark) != 2 || flit_index(mark, 1'b0, line_c2) < 0 || flit_index(mark, 1'b0, LINE_B) < 0)
+        fail("expected exactly one read request for C2 and one for B");
+
+      // C, C2, A and B are held once each, and hit
+      mark = ref_model.flit_log.size();
+      request_read(LINE_C);
+      request_read(line_c2);
+      request_read(LINE_A);
+      request_read(LINE_B);
+      wait_quiet(16, 1000, "reading set 73 back");
+      if (ref_model.flit_log.size() != mark) fail("a line that set 73 should hold missed when read back");
+      request_read(line_e);
+      request_read(line_d);
+      wait_quiet(16, 1000, "reading the evicted lines back");
+    endtask
+
+    // A read of A misses, and a write of A (D1) waits for its fill, which comes in cycle F. A
+    // second write of A (D2) is accepted in every cycle from F - 12 to F + 4 in turn, so that in
+    // one of them it is in S0 while the fill is in S1. D2 must win, in the cache and in memory.
+    task wait_order_case();
+      line_addr_t fillers[4];
+      longint     start;
+      longint     fill_cycle;
+      string      message;
+
+      wait_quiet(16, 2000, "before a core reset");
+      core_reset_pulse();
+      for (int offset = -12; offset <= 4; offset++) begin
+        start = cycle + 4;
+        hold_fills = 1'b1;
+        accept_cycles.delete();
+        record_accepts = 1'b1;
+        driver_resume_cycle = start;
+        request_read(LINE_A);
+        request_write(LINE_A);
+        while (request_queue.size() != 0 || offer_active) @(negedge clk);
+        fill_cycle = start + 30;
+        driver_resume_cycle = fill_cycle + offset;
+        request_write(LINE_A);
+        while (cycle < fill_cycle - 1) @(negedge clk);
+        @(posedge clk);
+        #(period_ns / 4.0);
+        hold_fills = 1'b0;
+        wait_responses(500, "writes of a line around its fill");
+        record_accepts = 1'b0;
+        if (controller.last_fill_cycle != fill_cycle)
+          fail($sformatf("fill of line A went in cycle %0d, planned for %0d", controller.last_fill_cycle, fill_cycle));
+        if (accept_cycles.size() != 3 || accept_cycles[0] != start || accept_cycles[1] != start + 1 ||
+            accept_cycles[2] != fill_cycle + offset)
+          fail($sformatf("writes of line A around its fill accepted off plan (offset %0d)", offset));
+        request_read(LINE_A);
+        for (int i = 0; i < 4; i++) begin
+          fillers[i] = set_73_line();
+          request_read(fillers[i]);
+        end
+        wait_quiet(16, 1000, "line A evicted after writes around its fill");
+        message = ref_model.drained(LINE_A);
+        if (message != "") fail($sformatf("%s (write accepted %0d cycles from the fill)", message, offset));
+      end
     endtask
 
     //--------------------------------------------------------------------------------------------
@@ -1186,7 +1410,79 @@ module jarrah_msc_tb;
         request_read(line_at(scanned, 3'(slice), 4'd2));
       end
       wait_quiet(64, 3000, "end of the scan run");
+      shared_entry_scans();
       check_counters("scan run");
+    endtask
+
+    function void column_lines(bit [26:0] row, int first, int last, ref line_addr_t lines[$]);
+      lines.delete();
+      for (int k = first; k <= last; k++)
+        for (int slice = 0; slice < 8; slice++) lines.push_back(line_at(row, 3'(slice), 4'(k)));
+    endfunction
+
+    function void write_columns(bit [26:0] row, int first, int last);
+      for (int k = first; k <= last; k++)
+        for (int slice = 0; slice < 8; slice++) request_write(line_at(row, 3'(slice), 4'(k)));
+    endfunction
+
+    task scan_and_expect(bit [26:0] row, int first, int last, string what, inout int cleans);
+      line_addr_t expected[$];
+      int         mark;
+      mark = ref_model.flit_log.size();
+      trigger_row(row);
+      wait_quiet(64, 2000, what);
+      column_lines(row, first, last, expected);
+      expect_writebacks(mark, expected, what);
+      cleans += expected.size();
+    endtask
+
+    // Rows that share a dirty-row entry, in sets of g 0 and 7, which the steps above leave empty.
+    // Every row has R[20] clear. A read filler in a later way puts the earlier ways in the LRU half.
+    task shared_entry_scans();
+      bit [6:0]  index;
+      bit [26:0] first;
+      bit [26:0] second;
+      bit [26:0] third;
+      bit [26:0] filler;
+      bit [31:0] cleans_before;
+      bit [31:0] cleans_after;
+      int        cleans;
+
+      reg_write(REG_THRESHOLD, 32'd16);
+      reg_read(REG_SCAN_CLEANS, cleans_before);
+      cleans = 0;
+
+      // one row in each way of the entry, 15 dirty lines a slice each; both reach the threshold
+      index = fresh_index();
+      first = shared_row(3'd0, index);
+      second = shared_row(3'd0, index);
+      filler = fresh_row(3'd0);
+      write_columns(first, 0, 14);
+      write_columns(second, 0, 14);
+      read_row(filler, 128);
+      wait_quiet(16, 3000, "two rows of one dirty-row entry");
+      scan_and_expect(first, 0, 14, "first row of a shared dirty-row entry", cleans);
+      scan_and_expect(second, 0, 14, "second row of a shared dirty-row entry", cleans);
+
+      // a third row replaces the way with the smaller count: 3 lines against 15
+      index = fresh_index();
+      first = shared_row(3'd7, index);
+      second = shared_row(3'd7, index);
+      third = shared_row(3'd7, index);
+      filler = fresh_row(3'd7);
+      write_columns(first, 0, 14);
+      write_columns(second, 0, 2);
+      write_columns(third, 0, 14);
+      read_row(filler, 128);
+      wait_quiet(16, 3000, "three rows of one dirty-row entry");
+      scan_and_expect(first, 0, 14, "row that kept its dirty-row entry against a third row", cleans);
+      // the third row lies in way 2 of sets 0 to 2, in the most recently used half
+      scan_and_expect(third, 3, 14, "third row, in the way of the row with the smaller count", cleans);
+
+      reg_read(REG_SCAN_CLEANS, cleans_after);
+      if (cleans_after - cleans_before != 32'(cleans))
+        fail($sformatf("SCAN_CLEANS rose by %0d over the shared-entry scans, expected %0d", cleans_after - cleans_before,
+                       cleans));
     endtask
 
     //--------------------------------------------------------------------------------------------
@@ -1309,6 +1605,14 @@ module jarrah_msc_tb;
       if (!ok || !ok_read || data != REG_ID_VALUE) fail("a write and a read at once did not both complete");
       reg_expect(REG_SCAN_CREDIT, 32'd3, "written while a read ran");
 
+      // the next write's address offered while this write's data are withheld: one write at a time
+      axi.write_with_next_address(REG_THRESHOLD, 32'd5, 4, REG_SCAN_CREDIT, ok, response_cycles);
+      if (!ok) fail("write with the next address held behind it did not complete");
+      axi.write(REG_SCAN_CREDIT, 32'd6, 4'hF, 0, 0, 0, ok, response_cycles);
+      if (!ok) fail("write whose address was held during the write before it did not complete");
+      reg_expect(REG_THRESHOLD, 32'd5, "write with the next address held behind it");
+      reg_expect(REG_SCAN_CREDIT, 32'd6, "write whose address was held during the write before it");
+
       // STATUS follows the transmit credits held
       reg_write(REG_THRESHOLD, 32'd16);
       reg_write(REG_SCAN_CREDIT, 32'd2);
@@ -1417,6 +1721,18 @@ module jarrah_msc_tb;
       if (cycle - release_cycle > 40) fail("register bus took over 40 cycles to serve a read after a register reset");
       reg_expect(REG_CTRL, 32'd1, "CTRL after a register reset");
       reg_expect(REG_SCAN_CREDIT, 32'd2, "SCAN_CREDIT after a register reset");
+
+      // register resets alone, released in a cycle with reg_phase low and then high, so that
+      // either kind of clk edge is E3 of the release
+      for (int phase = 0; phase < 2; phase++) begin
+        set_resets(1'b1, 1'b0);
+        wait_cycles(8);
+        while (reg_phase !== 1'(phase)) @(negedge clk);
+        set_resets(1'b1, 1'b1);
+        reg_expect(REG_THRESHOLD, 32'd16, "THRESHOLD after a register reset");
+        $display("register bus ready %0d cycles after reg_rst_n rose, with reg_phase %0d before it", register_ready_after_reset,
+                 phase);
+      end
       wait_cycles(200);
       background = 1'b0;
       wait_quiet(16, 2000, "traffic across the register reset");
@@ -1455,6 +1771,68 @@ module jarrah_msc_tb;
       rsp_ready_percent = 100;
       wait_quiet(16, 2000, "traffic after both resets");
       check_counters("after both resets");
+
+      late_fill_sweep();
+      check_counters("after late fills");
+    endtask
+
+    task core_reset_pulse();
+      set_resets(1'b0, 1'b1);
+      wait_cycles(4);
+      set_resets(1'b1, 1'b1);
+      wait_cycles(4);
+    endtask
+
+    // A read of line A misses and its fill is held when a core reset comes. The
+    // held fill is then sent anyway in cycle F after the reset, while a read of line B, the first
+    // miss of slice 4 after the reset, is accepted in cycle F + offset and takes the same MSHR.
+    // The late fill must be dropped, and B must return the memory's data. An offset of -1 puts
+    // B's allocation between the late fill's first-beat check and its completion, so only the
+    // first-beat check can drop it.
+    task late_fill_sweep();
+      line_addr_t old_line;
+      line_addr_t new_line;
+      bit [5:0]   old_tag;
+      longint     fill_cycle;
+      int         index;
+      int         mark;
+
+      old_line = LINE_A;
+      new_line = LINE_B;
+      for (int offset = LATE_FILL_FIRST_OFFSET; offset <= LATE_FILL_LAST_OFFSET; offset++) begin
+        core_reset_pulse();
+        hold_slice = 4;
+        request_read(old_line);
+        wait_reads_at_controller(1, 200, "read before a core reset");
+        index = flit_index(0, 1'b0, old_line);
+        old_tag = index < 0 ? 6'd0 : ref_model.flit_log[index].tag;
+        set_resets(1'b0, 1'b1);
+        hold_slice = -1;
+        wait_cycles(4);
+        set_resets(1'b1, 1'b1);
+        fill_cycle = core_rise_cycle + 8;
+        controller.schedule_stale_fill(old_tag, ref_model.memory_data(old_line), fill_cycle);
+        driver_resume_cycle = fill_cycle + offset;
+        request_read(new_line);
+        wait_responses(300, "read meeting a late fill");
+        if (controller.stale_sent_cycle != fill_cycle)
+          fail($sformatf("late fill went in cycle %0d, planned for %0d", controller.stale_sent_cycle, fill_cycle));
+        if (first_accept_after_reset != fill_cycle + offset)
+          fail($sformatf("read meeting a late fill accepted in cycle %0d, planned for %0d", first_accept_after_reset,
+                         fill_cycle + offset));
+        index = flit_index(0, 1'b0, new_line);
+        if (index < 0) fail("read meeting a late fill sent no read request");
+        else if (ref_model.flit_log[index].tag != old_tag)
+          fail($sformatf("read of line %h took tag %h, not tag %h of the late fill, so the late fill met no busy MSHR",
+                         new_line, ref_model.flit_log[index].tag, old_tag));
+        wait_quiet(16, 500, "late fill");
+        if (ref_model.controller_rx_credits != MC_RX_CREDITS) fail("the receive credit of a late fill did not come back");
+        mark = ref_model.flit_log.size();
+        request_read(new_line);
+        wait_quiet(16, 500, "line read after a late fill");
+        if (ref_model.flit_log.size() != mark)
+          fail($sformatf("line %h missed again after its fill, with a late fill offset of %0d", new_line, offset));
+      end
     endtask
 
     //--------------------------------------------------------------------------------------------
@@ -1533,6 +1911,13 @@ module jarrah_msc_tb;
       line_addr_t wide[$];
       bit [31:0]  thresholds[6];
       bit [31:0]  scan_credits[6];
+
+      // Clean lines through every way of the sets of two g classes: from an empty cache, rows 0 to 3
+      // fill the four ways and rows 4 to 7 evict them again. Seeds 1 to 4 cover every set.
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 8; i++) read_row(fresh_row(3'(2 * seed + c)), 128);
+      wait_quiet(16, 8000, "sweep of clean lines");
+      if (ref_model.write_flits != 0) fail("writebacks while reads of new lines evicted clean lines");
 
       thresholds = '{32'd1, 32'd2, 32'd3, 32'd4, 32'd8, 32'd16};
       scan_credits = '{32'd0, 32'd1, 32'd2, 32'd4, 32'd8, 32'd9};
@@ -1703,7 +2088,10 @@ module jarrah_msc_tb;
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     ref_model = new();
     steps = new();
-    row_cursor = 27'(27'h1_0000 + seed * 27'h3_1000);
+    // rows of the lines in slice 4, set 73 that the directed collision steps use
+    rows_used[27'h000_0001] = 1'b1;
+    rows_used[27'h000_0040] = 1'b1;
+    rows_used[27'h000_1000] = 1'b1;
     steps.set_benign();
     case (test_name)
       "workload": cycle_limit = 20000;

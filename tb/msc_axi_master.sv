@@ -52,6 +52,12 @@ module msc_axi_master (
   bit        w_taken;
   bit        b_taken;
 
+  // next write's address, offered from the cycle after this write's address is taken
+  bit        early_armed;
+  bit        early_held;
+  bit        early_taken;
+  bit [11:0] early_address;
+
   // read channel
   int        read_requested;
   int        read_finished;
@@ -89,6 +95,10 @@ module msc_axi_master (
     read_requested = 0;
     read_finished = 0;
     read_state = IDLE;
+    early_armed = 1'b0;
+    early_held = 1'b0;
+    early_taken = 1'b0;
+    early_address = '0;
   end
 
   always @(posedge clk) phase_before <= reg_phase;
@@ -115,6 +125,16 @@ module msc_axi_master (
     response_cycles = write_response_cycles;
   endtask
 
+  // Address first, data after gap register cycles, and the address of the next write held valid
+  // from the cycle after this address is taken. The caller issues that write next.
+  task automatic write_with_next_address(input bit [11:0] address, input bit [31:0] data, input int gap,
+                                         input bit [11:0] next_address, output bit ok, output int response_cycles);
+    while (write_requested != write_finished) @(negedge clk);
+    early_address = next_address;
+    early_armed = 1'b1;
+    write(address, data, 4'hF, 1, gap, 0, ok, response_cycles);
+  endtask
+
   task automatic read(input bit [11:0] address, input int rready_delay, output bit [31:0] data, output bit ok,
                       output int response_cycles);
     int ticket;
@@ -130,9 +150,12 @@ module msc_axi_master (
   endtask
 
   function automatic void end_write(bit ok);
-    axi_awvalid = 1'b0;
+    axi_awvalid = ok && early_armed;
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
+    early_held = ok && early_armed;
+    early_taken = 1'b0;
+    early_armed = 1'b0;
     write_ok = ok;
     write_state = IDLE;
     write_finished = write_requested;
@@ -156,6 +179,11 @@ module msc_axi_master (
 
     if (reg_rst_n !== 1'b1) begin
       // the master is reset with the register logic: a transfer in progress is dropped
+      if (early_held) begin
+        early_held = 1'b0;
+        early_taken = 1'b0;
+        axi_awvalid = 1'b0;
+      end
       if (write_state != IDLE || write_requested != write_finished) begin
         write_response_cycles = -1;
         end_write(1'b0);
@@ -165,31 +193,45 @@ module msc_axi_master (
         end_read(1'b0);
       end
     end else begin
-      // write channel
-      if (write_state == IDLE && write_requested != write_finished && drive) begin
+      // write channel; an address held for the next write may be taken before that write starts
+      if (write_state == IDLE && early_held && sample) begin
+        if (axi_awvalid && axi_awready === 1'b1) early_taken = 1'b1;
+      end else if (write_state == IDLE && write_requested != write_finished && drive) begin
+        if (early_held && write_address != early_address)
+          fail($sformatf("write to %h follows a held address of %h", write_address, early_address));
         axi_awaddr = write_address;
         axi_wdata = write_data;
         axi_wstrb = write_strobe;
-        aw_done = 1'b0;
+        aw_done = early_held && early_taken;
         w_done = 1'b0;
         write_count = 0;
         write_response_cycles = -1;
         write_state = REQUEST;
-        axi_awvalid = write_order != 2 || write_gap == 0;
+        axi_awvalid = !aw_done && (early_held || write_order != 2 || write_gap == 0);
         axi_wvalid = write_order != 1 || write_gap == 0;
+        early_held = 1'b0;
+        early_taken = 1'b0;
+      end else if (write_state == IDLE && early_held && early_taken && drive) begin
+        axi_awvalid = 1'b0;
       end else if (write_state == REQUEST && sample) begin
         aw_taken = axi_awvalid && axi_awready === 1'b1;
         w_taken = axi_wvalid && axi_wready === 1'b1;
         if (write_order == 1 && w_taken && !aw_done && !aw_taken)
           fail("write data taken before its address, which came first");
+        if (aw_done && aw_taken) begin
+          fail($sformatf("address %h of the next write taken while the write to %h waits for its data", axi_awaddr,
+                         write_address));
+          aw_taken = 1'b0;
+        end
       end else if (write_state == REQUEST && drive) begin
         if (aw_taken) aw_done = 1'b1;
         if (w_taken) w_done = 1'b1;
         aw_taken = 1'b0;
         w_taken = 1'b0;
         write_count++;
+        if (aw_done && early_armed) axi_awaddr = early_address;
         if (aw_done && w_done) begin
-          axi_awvalid = 1'b0;
+          axi_awvalid = early_armed;
           axi_wvalid = 1'b0;
           write_count = 0;
           b_taken = 1'b0;
@@ -199,10 +241,13 @@ module msc_axi_master (
           fail($sformatf("write to %h: address or data not taken in %0d register cycles", write_address, HANDSHAKE_LIMIT));
           end_write(1'b0);
         end else begin
-          axi_awvalid = !aw_done && (write_order != 2 || write_count >= write_gap);
+          axi_awvalid = aw_done ? early_armed : (write_order != 2 || write_count >= write_gap);
           axi_wvalid = !w_done && (write_order != 1 || write_count >= write_gap);
         end
       end else if (write_state == RESPONSE && sample) begin
+        if (early_armed && axi_awvalid && axi_awready === 1'b1)
+          fail($sformatf("address %h of the next write taken before the response of the write to %h", axi_awaddr,
+                         write_address));
         if (axi_bvalid === 1'b1 && write_response_cycles < 0) write_response_cycles = write_count + 1;
         if (axi_bvalid === 1'b1 && axi_bready) begin
           b_taken = 1'b1;
@@ -265,6 +310,43 @@ module msc_axi_master (
           end_read(1'b0);
         end else axi_rready = read_count >= read_rready_delay;
       end
+    end
+  end
+
+  // Port monitor: one write and one read at a time, so each ready stays low from its handshake
+  // until the response of that transfer has been taken.
+  bit aw_open;
+  bit w_open;
+  bit ar_open;
+
+  initial begin
+    aw_open = 1'b0;
+    w_open = 1'b0;
+    ar_open = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      aw_open = 1'b0;
+      w_open = 1'b0;
+      ar_open = 1'b0;
+    end else if (reg_phase === 1'b0 && phase_before === 1'b1) begin
+      if (aw_open && axi_awready !== 1'b0)
+        fail($sformatf("axi_awready is %b after a write address was taken and before its response", axi_awready));
+      if (w_open && axi_wready !== 1'b0)
+        fail($sformatf("axi_wready is %b after write data were taken and before the response", axi_wready));
+      if (ar_open && axi_arready !== 1'b0)
+        fail($sformatf("axi_arready is %b after a read address was taken and before its data", axi_arready));
+      if (axi_bvalid === 1'b1 && !(aw_open && w_open)) fail("axi_bvalid with no write address and data taken");
+      if (axi_rvalid === 1'b1 && !ar_open) fail("axi_rvalid with no read address taken");
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        aw_open = 1'b0;
+        w_open = 1'b0;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) ar_open = 1'b0;
+      if (axi_awvalid && axi_awready === 1'b1) aw_open = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1) w_open = 1'b1;
+      if (axi_arvalid && axi_arready === 1'b1) ar_open = 1'b1;
     end
   end
 

@@ -49,6 +49,9 @@ module msc_controller_model
   longint         credit_due[$];
   bit             stale_request;
   bit [5:0]       stale_tag;
+  line_data_t     stale_data;
+  longint         stale_cycle;
+  longint         stale_sent_cycle;
   longint         last_fill_cycle;
   longint         rx_credit_wait_from;
   int             rx_credit_worst;
@@ -64,6 +67,9 @@ module msc_controller_model
     mc_rx_data = '0;
     stale_request = 1'b0;
     stale_tag = '0;
+    stale_data = '0;
+    stale_cycle = 0;
+    stale_sent_cycle = -1;
     last_fill_cycle = -1000;
     rx_credit_wait_from = -1;
     rx_credit_worst = 0;
@@ -79,9 +85,21 @@ module msc_controller_model
   // Sends a fill whose tag names no read in flight, as a fill from before a core reset would.
   task automatic send_stale_fill(input bit [5:0] tag);
     stale_tag = tag;
+    stale_data = ~memory_initial({28'h0, tag});
+    stale_cycle = 0;
     stale_request = 1'b1;
     while (stale_request) @(negedge clk);
   endtask
+
+  // Schedules such a fill with the given data for the given cycle, or the first later one with a
+  // receive credit, and returns at once. stale_sent_cycle records when it went.
+  function automatic void schedule_stale_fill(bit [5:0] tag, line_data_t data, longint at);
+    stale_tag = tag;
+    stale_data = data;
+    stale_cycle = at;
+    stale_sent_cycle = -1;
+    stale_request = 1'b1;
+  endfunction
 
   function automatic int reads_to_set(bit [2:0] slice, bit [6:0] set);
     int count;
@@ -200,12 +218,13 @@ module msc_controller_model
       if (ref_model.controller_rx_credits > 0) begin
         int choice;
         choice = hold_fills ? -1 : choose_fill();
-        if (stale_request) begin
+        if (stale_request && cycle >= stale_cycle) begin
           mc_rx_valid <= 1'b1;
           mc_rx_tag <= stale_tag;
-          mc_rx_data <= ~memory_initial({28'h0, stale_tag});
+          mc_rx_data <= stale_data;
           ref_model.controller_rx_credits--;
           stale_request = 1'b0;
+          stale_sent_cycle = cycle;
           fill_isolated = 1'b0;
           rx_credit_wait_from = -1;
           last_fill_cycle = cycle;

@@ -130,6 +130,7 @@ package msc_ref_model_pkg;
     line_data_t image [line_addr_t];
     line_data_t versions [line_addr_t][$];
     int         writeback_floor [line_addr_t];
+    bit         written_back [line_addr_t];
 
     // accepted requests still owed a response
     request_t   outstanding [longint];
@@ -175,6 +176,7 @@ package msc_ref_model_pkg;
       image.delete();
       versions.delete();
       writeback_floor.delete();
+      written_back.delete();
       outstanding.delete();
       by_id.delete();
       by_line.delete();
@@ -242,7 +244,8 @@ package msc_ref_model_pkg;
       return "";
     endfunction
 
-    // A writeback carries a version of the line no older than its previous writeback.
+    // A writeback carries a version of the line newer than its previous writeback, so a line that
+    // no accepted write made dirty since its last fill or writeback is never written back.
     function string writeback(line_addr_t line, line_data_t data);
       int found;
       write_flits++;
@@ -255,6 +258,9 @@ package msc_ref_model_pkg;
         if (versions[line][j] == data) found = j;
       end
       memory[line] = data;
+      if (found >= 0 && written_back.exists(line) && found == writeback_floor[line])
+        return $sformatf("writeback of line %h repeats version %0d of its previous writeback: the line was clean",
+                         line, found);
       if (found < 0) begin
         for (int j = 0; j < writeback_floor[line]; j++) begin
           if (versions[line][j] == data)
@@ -264,6 +270,15 @@ package msc_ref_model_pkg;
         return $sformatf("writeback of line %h carries data %h that no accepted write gave it", line, data);
       end
       writeback_floor[line] = found;
+      written_back[line] = 1'b1;
+      return "";
+    endfunction
+
+    // the memory holds the line's newest accepted write, once the cache has let go of it
+    function string drained(line_addr_t line);
+      if (!image.exists(line)) return "";
+      if (memory_data(line) != image[line])
+        return $sformatf("line %h left the cache, but the memory does not hold its last accepted write", line);
       return "";
     endfunction
 
