@@ -117,7 +117,9 @@ Order and data:
 * The controller must keep the order of flits to one address, so that a read after a
   writeback of the same line returns the written data.
 * Fills may come back in any order. A fill whose tag names an idle MSHR is dropped (this is
-  how fills of reads from before a core reset end).
+  how fills of reads from before a core reset end). The first beat reaches a slice 2 cycles
+  after ``mc_rx_valid`` for slices 2, 3, 6 and 7 and 3 cycles after it for slices 0, 1, 4 and 5,
+  with the second beat in the next cycle when the fill bus is free.
 
 AXI4-Lite register bus
 ----------------------
@@ -222,9 +224,10 @@ registers to their reset values and holds the AXI ready and valid outputs low un
 register logic leaves reset. Because these outputs come from ``reg_clk`` flops alone (a ``clk``
 flop could not meet the 1,100 ps output budget), the window starts at the first ``reg_clk``
 edge at or after ``E3``: transfers that complete at that edge or earlier are dropped, and the
-outputs are low after it. The register logic stays in reset for at least four
-``reg_clk`` cycles after the synchronized input falls. The cache keeps running on the reset
-configuration. An AXI transfer in progress when the reset comes is dropped.
+outputs are low after it. When ``reg_rst_n`` rises after edge ``Q0``, the register logic
+leaves reset at the fourth ``reg_clk`` rising edge counted from ``Q3``, and the AXI ready outputs
+rise at the fifth (``Q11`` or ``Q12``, depending on the phase). The cache keeps running on the
+reset configuration. An AXI transfer in progress when the reset comes is dropped.
 
 With both resets low, the ``reg_clk`` divider stops with its state cleared once both
 synchronized resets have been asserted for two edges, so the last ``reg_clk`` pulse comes at
