@@ -30,8 +30,8 @@ Rows 1 to 13 come from the first review and rows 14 to 17 from the second.
      - high
      - S0 holds for one cycle, so S2 reads the victim first and writes the new line in the
        next cycle.
-     - bench run ``collide`` (write miss over a dirty line, then reads of both lines);
-       pipeline model
+     - bench run ``basic`` (write miss over a dirty line in every slice, then reads of both
+       lines); pipeline model
    * - 3
      - A fill beat that validates its line from outside S1 collides with S1's write of the
        same set's state, losing a valid or dirty bit.
@@ -58,20 +58,20 @@ Rows 1 to 13 come from the first review and rows 14 to 17 from the second.
      - Ready, valid and credit outputs are gated by the synchronized reset. The interface
        states the two-cycle window in which transfers are dropped, and the requesters are
        reset with the block.
-     - bench runs ``reset_core`` and ``reset_reg`` (port checks cycle by cycle, access in the
+     - bench run ``resets`` (port checks cycle by cycle, access in the
        first cycle after each reset)
    * - 7
      - A core reset clears the dirty bits but leaves counts in the dirty-row table, so rows
        start needless walks, and the first read after power-up returns X.
      - medium
      - A valid flop for each table way, cleared by reset.
-     - bench run ``reset_core``; four-state simulation after reset
+     - bench run ``resets``; four-state simulation after reset
    * - 8
      - A fill of a read from before a core reset lands on an MSHR reused after it.
      - high
      - The controller's link end drops its requests on ``rst_n``, and a fill for an idle
        MSHR is dropped.
-     - bench run ``reset_core`` (read in flight across the reset, stale fill injected);
+     - bench run ``resets`` (read in flight across the reset, stale fill injected);
        message model
    * - 9
      - A row that crosses the threshold while no write credits are free is never queued
@@ -119,7 +119,7 @@ Rows 1 to 13 come from the first review and rows 14 to 17 from the second.
      - high
      - An operation enters S0 only with VWQ places reserved for its possible writeback and
        miss. Fills need none, so they always pass.
-     - bench run ``credits`` (credits withheld until fills are taken); message model
+     - bench run ``flow`` (credits withheld until fills are taken); message model
    * - 16
      - The top's drop run has no power for the slices, so its grid passes with far too
        little current.
@@ -135,4 +135,4 @@ Rows 1 to 13 come from the first review and rows 14 to 17 from the second.
      - The toggle is cleared only while both resets are asserted, and the register reset is
        held until ``reg_clk`` has run four cycles with ``reg_rst_n`` released. A core reset
        alone leaves ``reg_clk`` and ``reg_phase`` running.
-     - bench runs ``reset_core`` and ``reset_reg`` (both released together as well)
+     - bench run ``resets`` (both released together as well)
