@@ -16,7 +16,12 @@ SYNTH_RUN  = nice $(SYNTH_EXE) tools/synth.tcl -threads $(TOOL_THREADS)
 # and 1_2_yosys.sdc.
 LAYOUT_EXE  := /usr/local/bin/laypnr
 LAYOUT_MAKE  = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               OPENROAD_EXE=$(LAYOUT_EXE) OPENSTA_EXE=$(LAYOUT_EXE)
+               OPENROAD_EXE=$(LAYOUT_EXE) OPENSTA_EXE=$(LAYOUT_EXE) \
+               LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+
+# laypnr's tree builder spends skew on setup unless it is bounded. Registers at the ports
+# must stay within 5% of the period of the mean arrival, so the tree keeps all skew under 40 ps.
+LAYOUT_CTS_OPTIONS := -max_skew 40
 
 # Equivalence: eqcheck against gatesyn's reference of the RTL
 # tools/eqcheck.sh -top T -netlist N -out DIR -rtl "FILES" [-stages DIR] [-blackbox M]
