@@ -66,6 +66,16 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+# Scan ports in functional mode
+if {$mode eq "func"} {
+  # With scan_en held at 0 the scan inputs reach only unselected SI pins, and the scan outputs
+  # carry the chains' last flops, which nothing samples in functional mode: the top passes
+  # them straight to its own scan ports, which it does not time in that mode either. These
+  # ports are timed in the shift mode, at 40% of its period.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
 # Scan ports in the layout flow
 if {$mode eq "layout"} {
   # scan_en, scan_in and scan_out change only at the 10 ns shift clock, eight periods of clk,

@@ -35,6 +35,11 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_WORK)/synth.key $(SLICE_CONFIG) flow/scripts/sl
                          flow/scripts/floorplan_procs.tcl flow/scripts/slice_pdn.tcl
 SLICE_PLACE_GP_INPUTS  = $(SLICE_WORK)/floorplan.key flow/scripts/slice_pins.tcl flow/scripts/scan_stitch.tcl
 SLICE_PLACE_INPUTS     = $(SLICE_WORK)/global_place.key flow/scripts/report_place.tcl
+SLICE_CTS_INPUTS       = $(SLICE_WORK)/place.key flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+SLICE_GRT_INPUTS       = $(SLICE_WORK)/cts.key
+SLICE_ROUTE_INPUTS     = $(SLICE_WORK)/global_route.key
+SLICE_FINISH_INPUTS    = $(SLICE_WORK)/route.key
+SLICE_FINAL            = $(SLICE_WORK)/final
 
 $(SLICE_WORK)/synth.key: $(BUILD)/tool_versions.txt FORCE
 	$(call stage_key,$(SLICE_SYNTH_INPUTS))
@@ -67,6 +72,36 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/pl
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_6_report_place
 
+$(SLICE_WORK)/cts.key: $(SLICE_WORK)/place.key FORCE
+	$(call stage_key,$(SLICE_CTS_INPUTS))
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/cts.key
+	$(SLICE_FLOW) do-4_1_cts do-4_cts
+
+$(SLICE_WORK)/global_route.key: $(SLICE_WORK)/cts.key FORCE
+	$(call stage_key,$(SLICE_GRT_INPUTS))
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_WORK)/global_route.key
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_WORK)/route.key: $(SLICE_WORK)/global_route.key FORCE
+	$(call stage_key,$(SLICE_ROUTE_INPUTS))
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_WORK)/route.key
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_WORK)/finish.key: $(SLICE_WORK)/route.key FORCE
+	$(call stage_key,$(SLICE_FINISH_INPUTS))
+
+# The routed slice as the sign-off reads it and the top merges it: DEF, GDS and netlist
+$(SLICE_FINAL)/msc_slice.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_WORK)/finish.key
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/msc_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/msc_slice.v
+	cp $(SLICE_RESULTS)/6_final.def $@
+$(SLICE_FINAL)/msc_slice.gds $(SLICE_FINAL)/msc_slice.v: $(SLICE_FINAL)/msc_slice.def
+
 $(SLICE_RESULTS)/%.def: $(SLICE_RESULTS)/%.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_def.tcl) DEF_STAGE=$* RUN_LOG_NAME_STEM=$*_write_def
 
@@ -75,17 +110,21 @@ $(SLICE_WORK)/power_sources.toml: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/
 	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/slice_power_sources.tcl) \
 	  POWER_SOURCES_FILE=$(abspath $@) RUN_LOG_NAME_STEM=2_5_power_sources
 
-# Abstract of the placed slice for the top, one corner per session
+# Abstract of the routed slice for the top, one corner per session
 SLICE_VIEWS := $(SLICE_WORK)/views
-$(SLICE_VIEWS)/msc_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/scripts/write_abstract.tcl
-	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) ABSTRACT_STAGE=3_place \
-	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(SLICE_VIEWS)) RUN_LOG_NAME_STEM=3_7_abstract_$*
+$(SLICE_VIEWS)/msc_slice_%.lib: $(SLICE_FINAL)/msc_slice.def flow/scripts/write_abstract.tcl
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) ABSTRACT_STAGE=6_final \
+	  ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(SLICE_VIEWS)) RUN_LOG_NAME_STEM=6_7_abstract_$*
 $(SLICE_VIEWS)/msc_slice.lef: $(SLICE_VIEWS)/msc_slice_SS.lib
 views-slice: $(SLICE_VIEWS)/msc_slice.lef $(SLICE_VIEWS)/msc_slice_TT.lib $(SLICE_VIEWS)/msc_slice_FF.lib
 
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_WORK)/power_sources.toml
 place-slice: $(SLICE_RESULTS)/3_place.odb
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+global-route-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+finish-slice: $(SLICE_FINAL)/msc_slice.def
 
 # CI: the slice through global placement, held to its constraints, macros and supplies
 ci-slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -108,7 +147,7 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_3_place_gp.def
 	  || { grep -E "FAULT|check_floorplan" $(SLICE_LOGS)/check_floorplan.log | head -40; exit 1; }
 	@grep -E "utilization|scan chain 0:|check_floorplan" $(SLICE_LOGS)/check_floorplan.log
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice ci-slice-gpl ci-equivalence check-floorplan-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice finish-slice views-slice ci-slice-gpl ci-equivalence check-floorplan-slice
 
 # Top
 TOP_WORK    := $(BUILD)/jarrah_msc
@@ -127,6 +166,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.key $(TOP_CONFIG) flow/scripts/top_outl
                        flow/scripts/top_pdn.tcl
 TOP_PLACE_GP_INPUTS  = $(TOP_WORK)/floorplan.key flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
 TOP_PLACE_INPUTS     = $(TOP_WORK)/global_place.key flow/scripts/report_place.tcl
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.key flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+TOP_GRT_INPUTS       = $(TOP_WORK)/cts.key
+TOP_ROUTE_INPUTS     = $(TOP_WORK)/global_route.key
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.key flow/scripts/eco_repair.tcl
+TOP_FINISH_INPUTS    = $(TOP_WORK)/eco.key $(SLICE_FINAL)/msc_slice.gds
+TOP_FINAL            = $(TOP_WORK)/final
 
 $(TOP_WORK)/synth.key: $(BUILD)/tool_versions.txt $(SLICE_VIEW_FILES) FORCE
 	$(call stage_key,$(TOP_SYNTH_INPUTS))
@@ -162,12 +207,58 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/place.ke
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=3_6_report_place
 
+$(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
+	$(call stage_key,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/cts.key
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+
+$(TOP_WORK)/global_route.key: $(TOP_WORK)/cts.key FORCE
+	$(call stage_key,$(TOP_GRT_INPUTS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/global_route.key
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_WORK)/route.key: $(TOP_WORK)/global_route.key FORCE
+	$(call stage_key,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/route.key
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
+	$(call stage_key,$(TOP_ECO_INPUTS))
+
+# Timing ECO on the routed database, which also lays the fill cells
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/eco.key
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=6_1_eco
+
+$(TOP_WORK)/finish.key: $(TOP_WORK)/eco.key FORCE
+	$(call stage_key,$(TOP_FINISH_INPUTS))
+
+# The routed top with the slices' GDS merged in
+$(TOP_FINAL)/jarrah_msc.def: $(TOP_RESULTS)/6_1_fill.odb $(TOP_WORK)/finish.key
+	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/jarrah_msc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/jarrah_msc.v
+	cp $(TOP_RESULTS)/6_final.def $@
+$(TOP_FINAL)/jarrah_msc.gds $(TOP_FINAL)/jarrah_msc.v: $(TOP_FINAL)/jarrah_msc.def
+
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_def.tcl) DEF_STAGE=$* RUN_LOG_NAME_STEM=$*_write_def
 
+# Feed points of the top's own IR-drop run, where the chip's M8 grid lands on the M7 straps
+$(TOP_WORK)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_power_sources.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_power_sources.tcl) \
+	  POWER_SOURCES_FILE=$(abspath $@) RUN_LOG_NAME_STEM=2_5_power_sources
+
 synth-top: $(TOP_RESULTS)/1_synth.odb
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/power_sources.toml
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+global-route-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+finish-top: $(TOP_FINAL)/jarrah_msc.def
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	CHECK_LEVEL=jarrah_msc CHECK_DEF=$< CHECK_CONFIG=$(TOP_CONFIG) CHECK_CELLS=1 \
@@ -176,4 +267,18 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	  || { grep -E "FAULT|check_floorplan" $(TOP_LOGS)/check_floorplan.log | head -40; exit 1; }
 	@grep -E "utilization|check_floorplan" $(TOP_LOGS)/check_floorplan.log
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top finish-top check-floorplan-top
+
+# Feed points
+# Each sign-off configuration carries its level's feed points between two marker lines, so
+# that it reads from a clean checkout. They must equal those of the present floorplan.
+FEED_POINTS = sed -n '/^\# begin generated feed points/,/^\# end generated feed points/{//!p}'
+
+check-power-sources: $(SLICE_WORK)/power_sources.toml $(TOP_WORK)/power_sources.toml
+	@diff <($(FEED_POINTS) signoff/msc_slice.toml) <(sed 1d $(SLICE_WORK)/power_sources.toml) > /dev/null \
+	  || { echo "check-power-sources: signoff/msc_slice.toml differs from $(SLICE_WORK)/power_sources.toml"; exit 1; }
+	@diff <($(FEED_POINTS) signoff/jarrah_msc.toml) <(sed 1d $(TOP_WORK)/power_sources.toml) > /dev/null \
+	  || { echo "check-power-sources: signoff/jarrah_msc.toml differs from $(TOP_WORK)/power_sources.toml"; exit 1; }
+	@echo "check-power-sources: both levels' feed points match their floorplans"
+
+.PHONY: check-power-sources

@@ -3,9 +3,9 @@ Runs
 
 Every run of the layout flow that decided something is in this table, failed ones too, with a
 record beside it. Timing is at the SS corner with 5% derates (10% on the SRAMs, whose views are
-typical only, so those figures are estimates), 40 ps of setup uncertainty and ideal clocks,
-on placement parasitics. Hold is the worst of SS and FF. Overflow and DRC counts come from
-global and detailed routing, which no run has reached yet.
+typical only, so those figures are estimates) and 40 ps of setup uncertainty. Up to
+placement the clocks are ideal and the wires estimated from the placement. Hold is the worst
+of SS and FF.
 
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 run                       level    stage        WNS (ps)  TNS (ps)   hold     overflow DRC   area (um2)
@@ -18,8 +18,28 @@ first placement           top      detailed     -105.7    -4,093     +11.5    --
                                    placement
 west fill register        top      detailed     met       0          +6.3     --       --    900.16 x 507.42 die
                                    placement
+SRAMs on leaf nets        slice    clock tree   +4.3      0          -88.2    --       --    hold cap reached
+buffer for each SRAM pin  slice    clock tree   +33.2     0          -36.4    --       --    hold cap reached
+hold cap 40%              slice    GDS          +37.4     0          +8.0     41       0     22,919 (52%)
+first slice sign-off      slice    sign-off     -135.1    -362       +3.5     41       --    same layout
+top, M5 slice pins        top      global       --        --         --       --       --    7,280 pins unreached
+                                   route
+M3 slice pins             slice    GDS          +44.1     0          +12.0    70       0     same die
+top, M3 slice pins        top      GDS          +12.0     0          -40.6    1,544    0     900.16 x 507.42 die
+top timing ECO            top      GDS          +6.2      0          +14.1    --       0     same die
+second slice sign-off     slice    sign-off     +74.4     0          +2.4     70       0     10,659 cells + 12,239 SRAM
+top slew repair ECO       top      sign-off     +11.5     0          +13.4    --       --    open: 211 slews
+                                   timing
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
+From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
+(extracted wires from the top's routed runs on), overflow is the count of gcell edges that
+global routing left over the adjusted capacity, all with free tracks, and DRC is the detailed
+router's count, except in the sign-off rows, where it counts the deck's markers beyond a stock
+block's.
+
 Records: Sizes and the write-queue depth (first synthesis), Placement of both levels (first
-placement and the west fill register). The runs were made from the tree of commit ``e9e7914``
-with ``make place-slice views-slice place-top``, four threads.
+placement and the west fill register), Clock trees, routing and the first sign-off (the rest).
+The runs up to placement were made from the tree of commit ``e9e7914`` with ``make place-slice
+views-slice place-top``, and the later ones with ``make finish-slice views-slice finish-top``,
+all on four threads.

@@ -2,6 +2,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/msc_slice/views
+SLICE_GDS    ?= $(PROJECT_ROOT)/build/msc_slice/final/msc_slice.gds
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = jarrah_msc
@@ -22,6 +23,8 @@ export ADDITIONAL_LEFS += $(SLICE_VIEWS)/msc_slice.lef
 export ADDITIONAL_LIBS += $(SLICE_VIEWS)/msc_slice_SS.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/msc_slice_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/msc_slice_FF.lib
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Cells kept out: the platform's list, then every flop without a scan twin. The platform
 # assigns its list plainly, so ours must override it.
@@ -45,6 +48,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+export CHIP_M8_PITCH       = 30
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -63,6 +67,21 @@ export SCAN_MAX_FLOPS                 = 2000
 export SCAN_FIRST_CHAIN               = 128
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Clock tree
+# The spine's registers are balanced against the slices' own insertion delay, which their
+# timing views carry. reg_clk is built behind its divider's gate as a branch of the same tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R \
+                                $(LAYOUT_CTS_OPTIONS)
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+
 # Repair and reports
-export HOLD_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN   = 8
 export SKIP_REPORT_METRICS = 1
+
+# Finish
+# Static drop is left to sign-off, which feeds the grid from the chip's M8.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -46,9 +46,12 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # Pins
+# The south-edge pins stay on M3 alone. The slice pitch of 225 um is a whole number of M3
+# tracks (36 nm) but not of M5 tracks (48 nm), so pins on M5 would be off the top's track grid
+# in every second column, where the router finds no way into them.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export IO_PLACER_H          = M4
-export IO_PLACER_V          = M3 M5
+export IO_PLACER_V          = M3
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -61,6 +64,25 @@ export SCAN_MAX_FLOPS                 = 2000
 export SCAN_FIRST_CHAIN               = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Clock tree
+# One tree from clk, built of BUFx12 only. The SRAMs join it afterwards, each clock pin on a
+# buffer of its own beside a leaf (cts_pre.tcl, cts_post.tcl). Timing repair waits until the
+# constraints have been read again against the built tree.
+export CTS_DETACHED_MACROS    = $(SRAM_MACROS)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R \
+                                $(LAYOUT_CTS_OPTIONS)
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+
 # Repair and reports
-export HOLD_SLACK_MARGIN   = 20
+# Hold inside the slice reads a few picoseconds worse in flat timing across the levels than
+# alone, so the slice keeps 12 ps in hand.
+export HOLD_SLACK_MARGIN   = 12
 export SKIP_REPORT_METRICS = 1
+
+# Finish
+# Static drop is left to sign-off, which feeds the grid where the top's straps land.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

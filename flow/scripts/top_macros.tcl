@@ -29,10 +29,14 @@ set slice_width [expr {double([$master getWidth]) / $dbu}]
 set slice_height [expr {double([$master getHeight]) / $dbu}]
 set pitch [expr {$slice_width + $::env(TOP_SLICE_CHANNEL)}]
 
-# The first slice's west edge is put on the placement grid, and every other one a whole
-# number of M7 periods from it.
-set site_width 0.054
-set first_x [expr {ceil(($core_x0 + $::env(TOP_EDGE_GAP)) / $site_width) * $site_width}]
+# The first slice's west edge is put on the M3 track grid, and every other one a whole
+# number of M7 periods from it. The slices' pins are on M3, so the grid puts them on the top's
+# own tracks; the period is a whole number of M3 tracks too.
+set m3_pitch [expr {double([[[ord::get_db_tech] findLayer M3] getPitchX]) / $dbu}]
+set first_x [expr {ceil(($core_x0 + $::env(TOP_EDGE_GAP)) / $m3_pitch) * $m3_pitch}]
+if {abs($pitch / $m3_pitch - round($pitch / $m3_pitch)) > 1e-6} {
+  error "top_macros: slice pitch $pitch um is not a whole number of M3 tracks"
+}
 set north_y [expr {$core_y1 - $slice_height}]
 set south_y $core_y0
 for {set column 0} {$column < 4} {incr column} {

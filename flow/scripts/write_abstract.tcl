@@ -1,4 +1,4 @@
-# Abstract of the placed slice for the top: LEF, and Liberty for one corner
+# Abstract of the slice for the top: LEF, and Liberty for one corner
 # Each corner has a session of its own, since with several corners loaded every view takes the
 # slow corner's clock to output.
 
@@ -12,9 +12,20 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 # holds the shift paths as well.
 set ::env(ABSTRACT_VIEWS) 1
 set ::env(SDC_MODE) layout
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match 6_* $::env(ABSTRACT_STAGE)]} {
+  # Routed: the built tree and extracted wires
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
 
 # The model counts the clock's source latency, so none is left in it.
 set_clock_latency -source 0 [all_clocks]
