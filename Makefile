@@ -52,3 +52,14 @@ synth-top-early: $(TOP_WORK)/synth_early/jarrah_msc.v
 
 # Floorplan, pin, macro, scan and layer targets held on the placed slice
 ci-floorplan: check-floorplan-slice
+
+# Every level from a clean checkout to GDS, then the sign-off command on each, slice first.
+# Each step runs even when an earlier one failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) finish-slice views-slice || status=1; \
+	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/msc_slice || status=1; \
+	$(MAKE) finish-top || status=1; \
+	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jarrah_msc || status=1; \
+	exit $$status
