@@ -275,8 +275,11 @@ row of the top is mirrored, so its pins face north onto the same spine). The eig
 stand along the far edge as four facing pairs, one of each pair mirrored, so that each pair's
 pins share one channel that opens toward the logic; group 0 is the west four and group 1 the
 east four. The tag SRAMs and the dirty-row table sit in the middle beside the state array,
-and the queues and pin registers lie along the spine side. Pins are on M3 and M5, grouped by
-interface in the order of the spine's buses, with ``clk`` in the middle. The slice routes on
+and the queues and pin registers lie along the spine side. Pins are on M3 alone, grouped by
+interface in the order of the spine's buses, with ``clk`` in the middle. M5 pins would not
+serve: the slice pitch of 225 um is a whole number of M3 tracks but not of M5 tracks, so every
+second column would have its M5 pins off the top's grid. The top puts the first slice on the M3
+grid (x = 5.112 um). The slice routes on
 M1 to M6; its supply pins are its M6 straps, and M5 straps cross the SRAMs.
 
 The outline is set from the synthesized area at 47% utilization (cells and macros over the

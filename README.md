@@ -6,44 +6,53 @@ back to the memory controller grouped by DRAM row before they are evicted. It is
 ASAP7 at 800 MHz as two hardened levels: `msc_slice` (placed eight times) and the top
 `jarrah_msc`, with the NoC port, the controller link and an AXI4-Lite register block.
 
-![The top after detailed placement: eight slices in two rows across the spine](doc/images/jarrah_msc_placed.png)
+![The top after routing: eight slices in two rows across the spine](doc/images/jarrah_msc_routed.png)
 
-The figures below come from the tree of commit `e9e7914`. The design is **not signed off**:
-both levels are placed, and no clock tree, routing or sign-off run has been made yet.
+The figures below come from the tree of commit `52fb926` (runs/runs.rst names each run). The
+design is **not signed off**: both levels are routed to GDS, the slice's whole sign-off fails
+on IR drop alone (besides its record), and the top has had only its timing groups run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns | slice -5.4 ps, top met (placement, ideal clocks) | Placement of both levels |
+| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +74.4 ps (sign-off), top +11.5 ps (sign-off timing groups) | second slice sign-off; top slew repair ECO |
+| hold, every mode and corner | slack at least 0 | slice +2.4 ps, top +13.4 ps | as above |
+| slew, capacitance, fanout | Liberty limits | slice clean; top 211 slews over 320 ps at SS | as above |
 | read hit, first response beat | at most 12 cycles | 11 | testbench `+test=workload` |
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
 | writeback flits per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
-| slice starting utilization | 47% | 47.0% at floorplan, 48.4% placed | Placement of both levels |
+| static IR drop, slice share | 1.0% | VDD 1.006%, VSS 1.82% | second slice sign-off |
+| static IR drop, top share | 1.5% | not run | |
+| slice DRC, LVS, equivalence, routing | clean | clean (DRC on 93 of 462 windows, as the deck samples) | second slice sign-off |
+| slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
 | channels between slices | at most 12 um | 10 um | Placement of both levels |
-| SLVT share of cells | at most 35% | slice 3.1%, top 2.8% (placed) | Placement of both levels |
+| SLVT share of cells | at most 35% | slice 3.1%, top 2.8% (placed; routed not counted yet) | Placement of both levels |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | testbench mutant run |
 | slice cells (planned 28,000; limit file 56,000) | | 35,069 synthesized | Sizes and the write-queue depth |
 | top cells (planned 16,000; limit file 32,000) | | 40,815 synthesized | Sizes and the write-queue depth |
-| setup and hold in every mode and corner, routed | sign-off | not run | |
-| static IR drop | 1.0% slice, 1.5% top | not run | |
-| DRC, LVS, antennas | sign-off | not run | |
 | port budgets after the ECO | 625 / 600 ps | not started | |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models, the full RTL of both levels, the
-testbench with its twelve runs, the constraints by mode, and both levels through detailed
-placement on their designed floorplans, within 5% of the period.
+testbench with its twelve runs and mutants, the constraints by mode, both levels placed on
+their designed floorplans within 5% of the period, and both levels routed to GDS.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- The testbench catches 25 of 30 mutants drawn over all modules, where 26 are needed; better
-  tests for the survivors are the next work.
+- Slice IR drop, VDD 1.006% and VSS 1.82% against its 1.0% share, at the middle SRAMs and the
+  dirty-row table; a denser M5 grid over them is the next change.
+- Top: 211 slew violations (68 on NoC inputs whose wires cross a north slice on M7 with no
+  row for a buffer) and two port buffers removed by the repair; its whole sign-off has not
+  been run, and it carries about 60,000 hold buffers, near the size at which a whole sign-off
+  ran out of memory here.
 - The top's synthesized size (40,815 cells) is above its planned 32,000-cell limit, though
   within the size check's allowance; the corrected estimates are in `runs/`.
-- Clock trees, routing, GDS and the whole sign-off at both levels, flat timing across the
-  hierarchy, the scan shift simulation, coverage, RTL freeze, the hand-off views and the I/O
-  ECO revision have not been started.
+- Flat timing across the hierarchy, the scan shift simulation and the four-state reset check
+  are written (`scripts/`) but were not yet run on the routed databases; coverage in CI, RTL
+  freeze, the hand-off views and the I/O ECO revision have not been started.
 - The flow's own layout mode gives the scan ports an eight-cycle multicycle path, which rests
-  on the shift protocol; the scan shift simulation that asserts it is not written yet.
+  on the shift protocol; the scan shift simulation asserts it, but has not run on the final
+  netlists yet.
 
 ## Use
 
