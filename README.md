@@ -60,8 +60,9 @@ Open (each with its figure in `signoff/pending`):
 testbench and mutant checks, the SRAM unit tests, the slice through global placement with its
 constraint, macro and supply checks, equivalence of that netlist to the RTL, the early
 constraint checks of both levels, and the floorplan check. `make place-slice` and
-`make place-top` run the layout flow, `make model` the protocol models (it needs Debian's
-`rumur`).
+`make place-top` run the layout flow to placement, `make finish-slice` and `make finish-top` to
+GDS, and `make signoff` rebuilds both levels and runs a whole sign-off of each. `make model`
+runs the protocol models (it needs Debian's `rumur`). CI takes about 23 minutes.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
