@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/unit/unit.mk
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -53,7 +54,8 @@ synth-top-early: $(TOP_WORK)/synth_early/jarrah_msc.v
 # Floorplan, pin, macro, scan and layer targets held on the placed slice
 ci-floorplan: check-floorplan-slice
 
-# Every level from a clean checkout to GDS, then the sign-off command on each, slice first.
+# Every level from a clean checkout to GDS, then the sign-off command on each, slice first, and
+# the project's own checks on the final layouts.
 # Each step runs even when an earlier one failed, and the target fails if any did.
 .PHONY: signoff
 signoff:
@@ -62,4 +64,5 @@ signoff:
 	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/msc_slice || status=1; \
 	$(MAKE) finish-top || status=1; \
 	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jarrah_msc || status=1; \
+	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
 	exit $$status

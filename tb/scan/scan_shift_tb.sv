@@ -1,4 +1,4 @@
-// Scan shift test of a level's netlist: flush, walking one and capture patterns through every chain
+// Scan shift test of a level's netlist, with every chain listed in a chain file
 `timescale 1ns/1ps
 
 module scan_shift_tb;

@@ -1,0 +1,137 @@
+# The project's own checks beside sign-off: scan shift, four-state reset, SLVT share, clock
+# insertion delay and flat timing. Included after flow/flow.mk.
+
+include tools/four_state.mk
+
+CHECKS_WORK := $(BUILD)/checks
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Inputs of each level
+# The final netlists and DEFs of the flow, with the parasitics that sign-off extracted from
+# them (one SPEF per corner). Any of these can be given on make's command line, for example
+# CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/3_place.v for the placed slice.
+CHECK_SLICE_NETLIST    ?= $(SLICE_FINAL)/msc_slice.v
+CHECK_SLICE_DEF        ?= $(SLICE_FINAL)/msc_slice.def
+CHECK_SLICE_CHAINS     ?= $(SLICE_WORK)/reports/asap7/msc_slice/base/scan_chains.txt
+CHECK_SLICE_PARASITICS ?= $(BUILD)/signoff/msc_slice/parasitics
+CHECK_TOP_NETLIST      ?= $(TOP_FINAL)/jarrah_msc.v
+CHECK_TOP_DEF          ?= $(TOP_FINAL)/jarrah_msc.def
+CHECK_TOP_CHAINS       ?= $(TOP_WORK)/reports/asap7/jarrah_msc/base/scan_chains.txt
+CHECK_TOP_PARASITICS   ?= $(BUILD)/signoff/jarrah_msc/parasitics
+CHECK_SLICE_LEF        ?= $(SLICE_VIEWS)/msc_slice.lef
+CHECK_SLICE_VIEW        = $(SLICE_VIEWS)/msc_slice_$(1).lib
+
+# Parasitics
+# Timing needs each level's extracted SPEF. CHECK_ESTIMATE=1 takes parasitics estimated from
+# the DEFs' placement instead, and the reports say so. CHECK_IDEAL_CLOCKS=1 also keeps the
+# clocks ideal, for a layout without a clock tree.
+CHECK_ESTIMATE     ?= 0
+CHECK_IDEAL_CLOCKS ?= 0
+ESTIMATES           = $(CHECKS_WORK)/estimate/msc_slice.spef $(CHECKS_WORK)/estimate/jarrah_msc.spef
+CHECK_SLICE_SPEF    = $(if $(filter 1,$(CHECK_ESTIMATE)),$(word 1,$(ESTIMATES)),$(CHECK_SLICE_PARASITICS)/$(1).spef)
+CHECK_TOP_SPEF      = $(if $(filter 1,$(CHECK_ESTIMATE)),$(word 2,$(ESTIMATES)),$(CHECK_TOP_PARASITICS)/$(1).spef)
+
+# Netlists of a stage, for the checks
+$(SLICE_RESULTS)/%.v: $(SLICE_RESULTS)/%.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_netlist.tcl) NETLIST_STAGE=$* \
+	  RUN_LOG_NAME_STEM=$*_write_netlist
+
+$(TOP_RESULTS)/%.v: $(TOP_RESULTS)/%.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_netlist.tcl) NETLIST_STAGE=$* \
+	  RUN_LOG_NAME_STEM=$*_write_netlist
+
+# Runs one check into its log, shows its verdict lines and fails with it:
+# $(call check_run,NAME,COMMAND,PREFIX)
+define check_run
+	@mkdir -p $(CHECKS_WORK)
+	@echo "$(1): log in $(CHECKS_WORK)/$(1).log"
+	@$(2) > $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; \
+	  grep -E "^$(3):|Error|ERROR|FATAL" $(CHECKS_WORK)/$(1).log | grep -v "STA-1212" | head -40; \
+	  if [ $$status -ne 0 ] || ! grep -q "^$(3): PASS" $(CHECKS_WORK)/$(1).log; then \
+	    echo "$(1): FAIL"; exit 1; \
+	  fi
+endef
+
+.PHONY: checks check-scan-slice check-scan-top check-four-state check-slvt-slice check-slvt-top \
+        check-skew-slice check-skew-top check-flat-timing
+
+checks: check-scan-slice check-scan-top check-four-state check-slvt-slice check-slvt-top \
+        check-skew-slice check-skew-top check-flat-timing
+
+# Scan shift through every chain
+check-scan-slice: $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_CHAINS)
+	$(call check_run,scan_slice,python3 scripts/scan_shift.py --level msc_slice \
+	  --netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) \
+	  --work $(CHECKS_WORK)/scan_slice,scan_shift)
+
+# At the top, slice CHECK_SCAN_SLICE is simulated and the other seven stand in as empty blocks,
+# whose chains are traced in the netlist but not shifted. With all eight slices Verilator had
+# not built the model after two hours, against 25 minutes for one. CHECK_SCAN_SLICE= (empty)
+# simulates all eight.
+CHECK_SCAN_SLICE ?= 0
+
+check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_TOP_CHAINS) $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_CHAINS)
+	$(call check_run,scan_top,python3 scripts/scan_shift.py --level jarrah_msc \
+	  --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --slice-chains $(CHECK_SLICE_CHAINS) \
+	  $(if $(CHECK_SCAN_SLICE),--slice $(CHECK_SCAN_SLICE)) --work $(CHECKS_WORK)/scan_top,scan_shift)
+
+# Four-state reset, RTL with the SRAM models and the clock gate's cell
+FOUR_STATE_FILES = $(RTL_FILES) $(sort $(wildcard sram/*.v)) \
+                   $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/four_state.sv
+
+check-four-state: check-four-state-top check-four-state-slice
+
+check-four-state-%:
+	$(call check_run,four_state_$*,$(FOUR_STATE_SIM) --top four_state_$*_tb $(FOUR_STATE_FILES),four_state)
+
+# SLVT share of the standard cells, at most 35%
+check-slvt-slice: $(CHECK_SLICE_DEF)
+	$(call check_run,slvt_slice,SLVT_DEF=$(CHECK_SLICE_DEF) openroad -exit -no_init \
+	  scripts/count_slvt.tcl,count_slvt)
+
+check-slvt-top: $(CHECK_TOP_DEF) $(CHECK_SLICE_DEF)
+	$(call check_run,slvt_top,SLVT_DEF=$(CHECK_TOP_DEF) SLVT_LEFS="$(CHECK_SLICE_LEF)" \
+	  SLVT_BLOCKS="msc_slice=$(CHECK_SLICE_DEF)" openroad -exit -no_init scripts/count_slvt.tcl,count_slvt)
+
+# Clock insertion delay, the slice's view against its layout and the slices against the top
+SKEW_PARASITICS = $(if $(filter 1,$(CHECK_ESTIMATE)),SKEW_ESTIMATE=1,SKEW_SPEF=$(1))
+
+check-skew-slice: check-skew-slice-SS check-skew-slice-FF
+check-skew-top: check-skew-top-SS check-skew-top-FF
+
+check-skew-slice-%: $(CHECK_SLICE_DEF)
+	$(call check_run,skew_slice_$*,SKEW_LEVEL=msc_slice SKEW_CORNER=$* SKEW_DEF=$(CHECK_SLICE_DEF) \
+	  $(call SKEW_PARASITICS,$(call CHECK_SLICE_SPEF,$*)) SKEW_SDC=constraints/msc_slice.sdc \
+	  SKEW_LIBERTY=$(call CHECK_SLICE_VIEW,$*) openroad -exit -no_init scripts/clock_skew.tcl,clock_skew)
+
+check-skew-top-%: $(CHECK_TOP_DEF)
+	$(call check_run,skew_top_$*,SKEW_LEVEL=jarrah_msc SKEW_CORNER=$* SKEW_DEF=$(CHECK_TOP_DEF) \
+	  $(call SKEW_PARASITICS,$(call CHECK_TOP_SPEF,$*)) SKEW_SDC=constraints/jarrah_msc.sdc \
+	  SKEW_LEFS=$(CHECK_SLICE_LEF) SKEW_LIBERTY=$(call CHECK_SLICE_VIEW,$*) \
+	  openroad -exit -no_init scripts/clock_skew.tcl,clock_skew)
+
+# Flat timing across the hierarchy, one session for each mode and corner
+FLAT_RUNS = func-SS func-FF shift-SS shift-FF
+
+check-flat-timing: $(addprefix check-flat-,$(FLAT_RUNS))
+
+$(CHECKS_WORK)/estimate/msc_slice.spef: $(CHECK_SLICE_DEF)
+	@mkdir -p $(@D)
+	FLAT_STEP=estimate FLAT_DEF=$< FLAT_SPEF=$@ openroad -exit -no_init scripts/flat_timing.tcl \
+	  > $(@D)/msc_slice.log 2>&1 || { tail -5 $(@D)/msc_slice.log; exit 1; }
+
+$(CHECKS_WORK)/estimate/jarrah_msc.spef: $(CHECK_TOP_DEF)
+	@mkdir -p $(@D)
+	FLAT_STEP=estimate FLAT_DEF=$< FLAT_LEFS=$(CHECK_SLICE_LEF) FLAT_SPEF=$@ openroad -exit -no_init \
+	  scripts/flat_timing.tcl > $(@D)/jarrah_msc.log 2>&1 || { tail -5 $(@D)/jarrah_msc.log; exit 1; }
+
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) \
+                                                    $(if $(filter 1,$(CHECK_ESTIMATE)),$(ESTIMATES))
+	$(call check_run,flat_$*,FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(call CHECK_TOP_SPEF,$(word 2,$(subst -, ,$*))) \
+	  FLAT_SLICE_SPEF=$(call CHECK_SLICE_SPEF,$(word 2,$(subst -, ,$*))) \
+	  FLAT_SDC=constraints/jarrah_msc.sdc FLAT_REPORT=$(CHECKS_WORK)/flat_$*.rpt \
+	  FLAT_ESTIMATE=$(CHECK_ESTIMATE) FLAT_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
+	  sta -exit -no_init -threads 4 scripts/flat_timing.tcl,flat_timing)
