@@ -25,7 +25,9 @@ on IR drop alone (besides its record), and the top has had only its timing group
 | slice DRC, LVS, equivalence, routing | clean | clean (DRC on 93 of 462 windows, as the deck samples) | second slice sign-off |
 | slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
 | channels between slices | at most 12 um | 10 um | Placement of both levels |
-| SLVT share of cells | at most 35% | slice 3.1%, top 2.8% (placed; routed not counted yet) | Placement of both levels |
+| SLVT share of cells | at most 35% | slice 0.3%, top 6.9% of its own cells, 1.7% with its blocks (routed) | `make check-slvt-*` on the routed layouts |
+| clock insertion and skew at port registers | within 5% of the period | slice 305 to 347 ps of insertion, both levels within 62.5 ps (SS) | `make check-skew-*` on the routed layouts |
+| flat timing across the hierarchy | slack at least 0 | func SS: 76.3 ps between registers, 61.1 ps with the ports; FF and shift not run | `make check-flat-timing` on the routed layouts |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | testbench mutant run |
 | slice cells (planned 28,000; limit file 56,000) | | 35,069 synthesized | Sizes and the write-queue depth |
 | top cells (planned 16,000; limit file 32,000) | | 40,815 synthesized | Sizes and the write-queue depth |
@@ -47,12 +49,18 @@ Open (each with its figure in `signoff/pending`):
   ran out of memory here.
 - The top's synthesized size (40,815 cells) is above its planned 32,000-cell limit, though
   within the size check's allowance; the corrected estimates are in `runs/`.
-- Flat timing across the hierarchy, the scan shift simulation and the four-state reset check
-  are written (`scripts/`) but were not yet run on the routed databases; coverage in CI, RTL
-  freeze, the hand-off views and the I/O ECO revision have not been started.
+- Own checks (`scripts/checks.mk`, run by `make signoff`): the scan shift passed through the
+  slice's 16 chains and 32 chains through the top on the routed netlists, but not yet through
+  all 144; flat timing ran only in func at SS; the four-state reset check passed on the RTL
+  top in one run and reported the response and link write flags unknown for their first
+  cycles after reset in another, which is still to be settled (are they control outputs, or
+  payload qualified by their valid). The SLVT check was seen to fail on a doctored layout
+  (49.1%) and flat timing on a 1.15 ns period; the other checks' failing cases were built but
+  their failures were not read here.
+- Coverage in CI, RTL freeze, the hand-off views and the I/O ECO revision have not been
+  started.
 - The flow's own layout mode gives the scan ports an eight-cycle multicycle path, which rests
-  on the shift protocol; the scan shift simulation asserts it, but has not run on the final
-  netlists yet.
+  on the shift protocol that the scan shift simulation asserts.
 
 ## Use
 
