@@ -46,7 +46,7 @@ define check_run
 	@mkdir -p $(CHECKS_WORK)
 	@echo "$(1): log in $(CHECKS_WORK)/$(1).log"
 	@$(2) > $(CHECKS_WORK)/$(1).log 2>&1; status=$$?; \
-	  grep -E "^$(3):|Error|ERROR|FATAL" $(CHECKS_WORK)/$(1).log | grep -v "STA-1212" | head -40; \
+	  grep -E "^$(3):|[Ee]rror|ERROR|[Ff]atal|FATAL" $(CHECKS_WORK)/$(1).log | grep -v "1212" | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -q "^$(3): PASS" $(CHECKS_WORK)/$(1).log; then \
 	    echo "$(1): FAIL"; exit 1; \
 	  fi

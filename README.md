@@ -26,8 +26,8 @@ on IR drop alone (besides its record), and the top has had only its timing group
 | slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
 | channels between slices | at most 12 um | 10 um | Placement of both levels |
 | SLVT share of cells | at most 35% | slice 0.3%, top 6.9% of its own cells, 1.7% with its blocks (routed) | `make check-slvt-*` on the routed layouts |
-| clock insertion and skew at port registers | within 5% of the period | slice 305 to 347 ps of insertion, both levels within 62.5 ps (SS) | `make check-skew-*` on the routed layouts |
-| flat timing across the hierarchy | slack at least 0 | func SS: 76.3 ps between registers, 61.1 ps with the ports; FF and shift not run | `make check-flat-timing` on the routed layouts |
+| slice clock against the top's registers it meets | within 62.5 ps | worst u_slice2, 60.6 ps early at SS; FF comfortable | `make check-skew-top` on the routed layouts |
+| flat timing across the hierarchy | slack at least 0 | func SS setup +76.3 ps, func FF hold +8.2 ps between registers; shift passes too | `make check-flat-timing` on the routed layouts |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | testbench mutant run |
 | slice cells (planned 28,000; limit file 56,000) | | 35,069 synthesized | Sizes and the write-queue depth |
 | top cells (planned 16,000; limit file 32,000) | | 40,815 synthesized | Sizes and the write-queue depth |
@@ -49,14 +49,12 @@ Open (each with its figure in `signoff/pending`):
   ran out of memory here.
 - The top's synthesized size (40,815 cells) is above its planned 32,000-cell limit, though
   within the size check's allowance; the corrected estimates are in `runs/`.
-- Own checks (`scripts/checks.mk`, run by `make signoff`): the scan shift passed through the
-  slice's 16 chains and 32 chains through the top on the routed netlists, but not yet through
-  all 144; flat timing ran only in func at SS; the four-state reset check passed on the RTL
-  top in one run and reported the response and link write flags unknown for their first
-  cycles after reset in another, which is still to be settled (are they control outputs, or
-  payload qualified by their valid). The SLVT check was seen to fail on a doctored layout
-  (49.1%) and flat timing on a 1.15 ns period; the other checks' failing cases were built but
-  their failures were not read here.
+- Own checks (`scripts/checks.mk`, run by `make signoff`), each seen to fail on a bad input:
+  the four-state reset check fails on the RTL, because the write flags `rsp_write`,
+  `noc_rsp_write` and `mc_tx_write` sit in registers without reset and are unknown until the
+  first transfer (listed in `signoff/pending`). The top's scan shift simulates one slice
+  with the top's own chains and traces the wiring of all 144; flat timing's port paths are
+  reported, not judged, since a flat run moves the mean clock reference.
 - Coverage in CI, RTL freeze, the hand-off views and the I/O ECO revision have not been
   started.
 - The flow's own layout mode gives the scan ports an eight-cycle multicycle path, which rests
