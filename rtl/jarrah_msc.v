@@ -648,7 +648,8 @@ module jarrah_msc #(
     .out_data  (final_response)
   );
   assign noc_rsp_valid = final_valid & core_reset_n;
-  assign noc_rsp_write = final_response[524];
+  // qualified by the valid, so that the flag is known from reset on (the response register has no reset)
+  assign noc_rsp_write = noc_rsp_valid & final_response[524];
   assign noc_rsp_id = final_response[523:512];
   assign noc_rsp_data = final_response[511:0];
 

@@ -157,7 +157,8 @@ module msc_link #(
   end
 
   assign mc_tx_valid = tx_valid & rst_n;
-  assign mc_tx_write = tx_write;
+  // qualified by the valid, so that the flag is known from reset on (tx_write has no reset)
+  assign mc_tx_write = mc_tx_valid & tx_write;
   assign mc_tx_addr = tx_addr;
   assign mc_tx_tag = tx_tag;
   assign mc_tx_data = tx_data;

@@ -63,7 +63,9 @@ module msc_response_queue (
     out_entry <= next_out;
   end
 
-  assign rsp_write = out_entry[524];
+  // The write flag is qualified by rsp_valid: the output register has no reset, and a
+  // control output must be known from reset on.
+  assign rsp_write = rsp_valid & out_entry[524];
   assign rsp_id = out_entry[523:512];
   assign rsp_data = out_entry[511:0];
 
