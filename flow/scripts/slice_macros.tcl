@@ -67,18 +67,42 @@ lassign [macro_size [lindex $tags 0]] tag_width tag_height
 lassign [macro_size [lindex $rows 0]] row_width row_height
 set middle_x [expr {($core_x0 + $core_x1) / 2}]
 set middle_y [expr {($core_y0 + $data_y - $halo_y) / 2}]
-set tag_x [expr {$middle_x - $tag_width - $pair_channel / 2.0}]
+
+# The slice draws its supply only where the top's M7 straps land on its M6 straps: VDD at
+# TOP_M7_VDD_OFFSET and VSS at TOP_M7_VSS_OFFSET in every TOP_M7_PITCH of x. The drop run
+# reads each SRAM's current at its middle, and the second sign-off found the dirty-row table,
+# whose middle stood 5.9 um from a VSS landing, at 1.06% against the 1.0% share. Each of the
+# three middle macros therefore has its middle halfway between a VDD and a VSS landing: the
+# tags' channel and the gap before the table are widened to whole periods.
+set period $::env(TOP_M7_PITCH)
+set landing_mid [expr {($::env(TOP_M7_VDD_OFFSET) + $::env(TOP_M7_VSS_OFFSET)) / 2.0}]
+proc next_multiple {value period} {
+  expr {$period * ceil($value / $period - 1e-9)}
+}
+set tag_channel [expr {[next_multiple [expr {$tag_width + $pair_channel}] $period] - $tag_width}]
+set row_gap [expr {[next_multiple [expr {($tag_width + $row_width) / 2.0}] $period] - ($tag_width + $row_width) / 2.0}]
+# The west tag's middle: the aligned point nearest to where the pair would be centred
+set tag0_mid [expr {$middle_x - ($tag_width + $tag_channel) / 2.0}]
+set tag0_mid [expr {$landing_mid + $period * round(($tag0_mid - $landing_mid) / $period)}]
+set tag_x [expr {$tag0_mid - $tag_width / 2.0}]
+set tag1_x [expr {$tag_x + $tag_width + $tag_channel}]
 set tag_y [expr {$middle_y - $tag_height / 2}]
 place_macro -macro_name [lindex $tags 0] -location [list $tag_x $tag_y] -orientation MY
-place_macro -macro_name [lindex $tags 1] \
-  -location [list [expr {$middle_x + $pair_channel / 2.0}] $tag_y] -orientation R0
-set row_x [expr {$tag_x - $row_width}]
+place_macro -macro_name [lindex $tags 1] -location [list $tag1_x $tag_y] -orientation R0
+set row_x [expr {$tag_x - $row_gap - $row_width}]
 set row_y [expr {$middle_y - $row_height / 2}]
 place_macro -macro_name [lindex $rows 0] -location [list $row_x $row_y] -orientation R0
+foreach name [concat $tags $rows] {
+  set box [[$block findInst $name] getBBox]
+  set mid [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  utl::info FLW 903 [format "slice_macros: %s middle at x = %.3f um, %.2f um from a VDD landing and %.2f um from a VSS landing" \
+    $name $mid [expr {abs(fmod($mid - $::env(TOP_M7_VDD_OFFSET) + 1.5 * $period, $period) - $period / 2.0)}] \
+    [expr {abs(fmod($mid - $::env(TOP_M7_VSS_OFFSET) + 1.5 * $period, $period) - $period / 2.0)}]]
+}
 
 # The middle block and its channel hold no cells either, with a halo around it.
 keep_out [expr {$row_x - $halo_x}] [expr {$row_y - $halo_y}] \
-  [expr {$middle_x + $pair_channel / 2.0 + $tag_width + $halo_x}] [expr {$row_y + $row_height + $halo_y}]
+  [expr {$tag1_x + $tag_width + $halo_x}] [expr {$row_y + $row_height + $halo_y}]
 
 foreach name [concat $data $tags $rows] {
   [$block findInst $name] setPlacementStatus FIRM

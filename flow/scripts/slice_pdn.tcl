@@ -18,7 +18,11 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # SRAMs
-# Their supply pins are horizontal M4 bars, which join the M5 straps that cross them.
+# Their supply pins are horizontal M4 bars, 0.77 um apart, which join the M5 straps that cross
+# them. The core grid's M5 pair every 5.4 um left the 8.4 um dirty-row table one strap of each
+# net and the tag SRAMs three, and the first routed sign-off read 1.8% of drop on VSS there
+# (runs/03_clock_tree_and_routing.rst). Over the SRAMs and their halo the M5 straps therefore
+# come three times as dense, joined to the core grid's M6 above.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -28,4 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
