@@ -27,14 +27,14 @@ test: ci
 ci: ci-function ci-mutants unit ci-slice-gpl ci-equivalence ci-early ci-floorplan
 	@echo "ci: every step passed"
 
-# Lock, design description and testbench at both levels
+# Lock, design description, testbench and its coverage at both levels
 ci-function:
-	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_msc_slice
+	$(SIGNOFF) run signoff/msc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_msc_slice
 	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_jarrah_msc
 
-# Mutants, drawn over every module of the design
+# Mutants, drawn over every module of the design, and line and branch coverage of the benches
 ci-mutants:
-	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/ci_jarrah_msc_mutants
+	$(SIGNOFF) run signoff/jarrah_msc.toml -j $(SIGNOFF_JOBS) --only mutants,coverage --out $(BUILD)/signoff/ci_jarrah_msc_mutants
 
 # Constraints and taps before routing: the slice on its placed DEF, the top on its netlist
 ci-early: $(SLICE_RESULTS)/3_3_place_gp.def $(TOP_WORK)/synth_early/jarrah_msc.v

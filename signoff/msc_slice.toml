@@ -37,6 +37,15 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Coverage
+# The dirty-row counts saturate at 31, but a DRAM row has exactly 16 lines in each slice
+# (Jarrah-MSC interface, Addresses), and a count rises only when one of them turns dirty and
+# falls when it leaves, so no input drives a count past 16 and both saturating arms are guards.
+[[coverage.exclude]]
+module = "msc_dirty_rows"
+text = ["up_count0 = (count0 == 5'd31)", "up_count1 = (count1 == 5'd31)"]
+reason = "a row has 16 lines in a slice, so a dirty-row count never reaches the saturation at 31"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msc_slice.sdc"]
