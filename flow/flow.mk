@@ -164,9 +164,11 @@ TOP_SYNTH_INPUTS     = $(BUILD)/tool_versions.txt $(RTL_FILES) constraints/jarra
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.key $(TOP_CONFIG) flow/scripts/top_outline.tcl \
                        flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/floorplan_procs.tcl \
                        flow/scripts/top_pdn.tcl
-TOP_PLACE_GP_INPUTS  = $(TOP_WORK)/floorplan.key flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl
+TOP_PLACE_GP_INPUTS  = $(TOP_WORK)/floorplan.key flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl \
+                       flow/scripts/top_port_buffers.tcl
 TOP_PLACE_INPUTS     = $(TOP_WORK)/global_place.key flow/scripts/report_place.tcl
-TOP_CTS_INPUTS       = $(TOP_WORK)/place.key flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.key flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                       flow/scripts/cts_blocks_pre.tcl flow/scripts/cts_blocks.tcl
 TOP_GRT_INPUTS       = $(TOP_WORK)/cts.key
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/global_route.key
 TOP_ECO_INPUTS       = $(TOP_WORK)/route.key flow/scripts/eco_repair.tcl

@@ -39,6 +39,10 @@ export CORE_MARGIN_UM      = 1.08
 export TOP_EDGE_GAP        = 4
 export TOP_SLICE_CHANNEL   = 10
 export SPINE_HEIGHT        = 90
+# The NoC inputs cross a north slice on M7, about 210 um with no row beneath. Their buffers
+# stand in a strip of rows along the north edge, right under the pins, so that a strong
+# buffer drives each crossing instead of the port's own BUFx4 (runs/04_second_pass.rst).
+export TOP_NORTH_STRIP     = 4.32
 export TOP_M7_PITCH        = 15
 export TOP_M7_RESERVED     = 5
 export TOP_M7_VDD_OFFSET   = 7.5
@@ -66,19 +70,37 @@ export SCAN_CHAINS                    = 16
 export SCAN_MAX_FLOPS                 = 2000
 export SCAN_FIRST_CHAIN               = 128
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/top_port_buffers.tcl
+export TOP_STRIP_PORTS                = noc_*
+export TOP_STRIP_BUFFER               = BUFx12f_ASAP7_75t_R
+export TOP_PORT_BUFFER                = BUFx4_ASAP7_75t_R
+export TOP_UNBUFFERED_INPUTS          = clk test_mode
 
 # Clock tree
 # The spine's registers are balanced against the slices' own insertion delay, which their
 # timing views carry. reg_clk is built behind its divider's gate as a branch of the same tree.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R \
                                 $(LAYOUT_CTS_OPTIONS)
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+# The slices are fed by an H-tree of their own from clk, and the top's tree waits behind a
+# trunk until its registers are clocked with the slices' (cts_blocks_pre.tcl, cts_blocks.tcl,
+# each wrapping the shared hook of its step).
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_blocks_pre.tcl
+export CTS_BLOCK_MACROS       = msc_slice
+export CTS_BLOCK_CLOCK_PIN    = clk
+export CTS_BLOCK_CLOCK        = clk
+export CTS_BLOCK_VIEW         = $(SLICE_VIEWS)/msc_slice_SS.lib
+export CTS_BLOCK_STEP_UM      = 80
+export CTS_BLOCK_BUFFER       = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_blocks.tcl
 export LAYOUT_SDC_FILE        = $(SDC_FILE)
 
 # Repair and reports
 export HOLD_SLACK_MARGIN   = 8
+# The top's own tree is about 900 ps deep at SS, so the derates leave most of its flop-to-flop
+# links, scan included, short of hold: about 30,000 hold buffers after the tree, which is 40%
+# of the instances there (runs/04_second_pass.rst).
+export HOLD_BUFFER_PERCENT = 80
 export SKIP_REPORT_METRICS = 1
 
 # Finish

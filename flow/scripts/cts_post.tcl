@@ -97,8 +97,13 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 # Every input has a hold bound of 0 at the mean clock arrival, and every scan link runs flop
-# to flop, so hold buffers go on about half the endpoints, past the repair's default cap of 20%.
-repair_timing_helper -max_buffer_percent 40
+# to flop, so hold buffers go on about half the endpoints, past the repair's default cap of 20%:
+# 40% of the instances unless HOLD_BUFFER_PERCENT says otherwise.
+set hold_buffer_percent 40
+if {[info exists ::env(HOLD_BUFFER_PERCENT)] && $::env(HOLD_BUFFER_PERCENT) ne ""} {
+  set hold_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

@@ -37,7 +37,7 @@ set first_x [expr {ceil(($core_x0 + $::env(TOP_EDGE_GAP)) / $m3_pitch) * $m3_pit
 if {abs($pitch / $m3_pitch - round($pitch / $m3_pitch)) > 1e-6} {
   error "top_macros: slice pitch $pitch um is not a whole number of M3 tracks"
 }
-set north_y [expr {$core_y1 - $slice_height}]
+set north_y [expr {$core_y1 - $::env(TOP_NORTH_STRIP) - $slice_height}]
 set south_y $core_y0
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$first_x + $column * $pitch}]
@@ -51,7 +51,14 @@ foreach name $slices {
 }
 
 # The slice rows and their channels hold no cells, so the top's cells all go in the spine.
-keep_out $core_x0 [expr {$north_y - $halo_y}] $core_x1 $core_y1
+set north_top [expr {$north_y + $slice_height + $halo_y}]
+keep_out $core_x0 [expr {$north_y - $halo_y}] $core_x1 $north_top
+
+# The north strip keeps its rows for the NoC input buffers (top_port_buffers.tcl), but global
+# placement must not fill it with logic, which the NoC pins above would draw there: a
+# placement blockage without cutting rows, taken away once those buffers stand.
+odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($north_top * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 keep_out $core_x0 $core_y0 $core_x1 [expr {$south_y + $slice_height + $halo_y}]
 
 # Reserved M7 bands over the whole die
