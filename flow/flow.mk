@@ -171,7 +171,7 @@ TOP_CTS_INPUTS       = $(TOP_WORK)/place.key flow/scripts/cts_pre.tcl flow/scrip
                        flow/scripts/cts_blocks_pre.tcl flow/scripts/cts_blocks.tcl
 TOP_GRT_INPUTS       = $(TOP_WORK)/cts.key
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/global_route.key
-TOP_ECO_INPUTS       = $(TOP_WORK)/route.key flow/scripts/eco_repair.tcl
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.key flow/scripts/eco_repair.tcl flow/flow.mk
 TOP_FINISH_INPUTS    = $(TOP_WORK)/eco.key $(SLICE_FINAL)/msc_slice.gds
 TOP_FINAL            = $(TOP_WORK)/final
 
@@ -230,9 +230,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/route.key
 $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
 	$(call stage_key,$(TOP_ECO_INPUTS))
 
-# Timing ECO on the routed database, which also lays the fill cells
+# Timing ECO on the routed database, which also lays the fill cells and widens the NoC
+# crossings whose slew at the far end passes ECO_CROSSING_SLEW_PS on the flow's extraction
+ECO_CROSSING_SLEW_PS = 200
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/eco.key
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=6_1_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_CROSSING_SLEW_PS=$(ECO_CROSSING_SLEW_PS)
 
 $(TOP_WORK)/finish.key: $(TOP_WORK)/eco.key FORCE
 	$(call stage_key,$(TOP_FINISH_INPUTS))

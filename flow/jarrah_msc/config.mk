@@ -74,6 +74,8 @@ export POST_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export TOP_STRIP_PORTS                = noc_*
 export TOP_STRIP_BUFFER               = BUFx12f_ASAP7_75t_R
 export TOP_PORT_BUFFER                = BUFx4_ASAP7_75t_R
+export TOP_LANDING_BUFFER             = BUFx4_ASAP7_75t_R
+export TOP_LANDING_GAP                = 2.5
 export TOP_UNBUFFERED_INPUTS          = clk test_mode
 
 # Clock tree

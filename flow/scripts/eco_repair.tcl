@@ -17,60 +17,106 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Cells before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Repair
-# Slew and capacitance first. Long spine wires that passed on estimates exceeded the library's
-# 320 ps by up to 240 ps once extracted, so the repair keeps a tenth in hand.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -verbose
-# Sign-off, which times one corner at a time, read setup up to 22 ps worse than this session,
-# so setup is repaired with 25 ps in hand.
-repair_timing_helper -max_buffer_percent 40 -setup_margin 25
-detailed_placement
-
-# Nets of new, moved and resized cells lose their wires, so that the router takes them anew.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-        [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+# One round: repair on the extracted wires, the nets of new, moved and resized cells routed
+# again (with the crossings that widen_crossings marks), fill, and a new extraction.
+proc eco_round {round widen} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 920 "eco_repair: [dict size $touched] nets routed again"
-global_route -end_incremental
 
-# Detailed route, fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+  # Slew and capacitance first. Long spine wires that passed on estimates exceeded the
+  # library's 320 ps by up to 240 ps once extracted, so the repair keeps a tenth in hand.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -verbose
+  # Sign-off, which times one corner at a time, read setup up to 22 ps worse than this
+  # session, so setup is repaired with 25 ps in hand.
+  repair_timing_helper -max_buffer_percent 40 -setup_margin 25
+  detailed_placement
 
-# Timing after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  # Nets of new, moved and resized cells lose their wires, so that the router takes them anew.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+          [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  if {$widen} {
+    foreach net [widen_crossings] {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 920 "eco_repair: round $round, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # Detailed route, fill and supplies
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::eco_spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# NoC crossings on wide M7
+# The NoC crossings of the north slices are kept from repair and driven by a BUFx12f, but
+# sign-off still read 81 of the 1,088 over the 320 ps slew limit at SS, those routed with 3.5
+# to 4 kohm against 2.9 (runs/04_second_pass.rst). M7 allows widths of 0.032 um and then
+# 0.16 um. Each crossing whose far end reads more than ECO_CROSSING_SLEW_PS here, on this
+# session's own extraction (which reads faster than sign-off's), gets the wide M7 rule and is
+# routed again. Returns those nets.
+proc widen_crossings {} {
+  set block [ord::get_db_block]
+  create_ndr -name noc_crossing -width {M7 0.16} -spacing {M7 0.032}
+  set ps [expr {[sta::unit_scale time] / 1e-12}]
+  set widened {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(TOP_STRIP_BUFFER)} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {![llength $pin]} continue
+      set worst [expr {max($worst, [get_property $pin slew_max_rise] * $ps, [get_property $pin slew_max_fall] * $ps)}]
+    }
+    if {$worst <= $::env(ECO_CROSSING_SLEW_PS)} continue
+    assign_ndr -ndr noc_crossing -net [$net getName]
+    lappend widened $net
+  }
+  utl::info FLW 921 "eco_repair: [llength $widened] NoC crossings over $::env(ECO_CROSSING_SLEW_PS) ps take the wide M7 rule"
+  return $widened
+}
+
+# The first round widens the crossings. Wider crossings are faster, which takes hold slack from
+# the NoC inputs' registers, so a second round repairs what the new wires left.
+set ::eco_spef $spef
+eco_round 1 1
+if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0} {
+  eco_round 2 0
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,11 +1,19 @@
 # Top port buffers, after global placement
 #
-# The NoC inputs enter on M7 at the north edge and cross a north slice, about 210 um with no
-# row beneath, to the ingress logic in the spine. Driven by the port's own BUFx4, that wire
-# broke the library's slew limit at the spine (the first routed sign-off of the top). Each
-# such input's port buffer therefore becomes a strong buffer in the strip of rows under its
-# pin, fixed there, and drives the crossing itself. Every input's port buffer is then kept
-# from later repairs, which had taken two of them out.
+# The NoC ports stand on the north edge over slices 1 and 2, so each NoC wire crosses a north
+# slice on M7, about 210 um with no row beneath, between the pins and the logic in the spine.
+# Driven by the port's own BUFx4, the input crossings broke the library's slew limit at the
+# spine (the first routed sign-off of the top); with strong port buffers alone, the repairs
+# then put weak buffers beside them in the strip, and the output crossings were driven from
+# the spine by whatever the logic had. So every NoC crossing now has a strong buffer
+# (TOP_STRIP_BUFFER) at its driving end and one buffer at its far end, and the crossing and
+# port nets are kept from repair:
+#   inputs:  port, strip buffer (the port buffer) under the pin, crossing, landing buffer at
+#            the spine's north edge, logic;
+#   outputs: logic, launch buffer at the spine's north edge, crossing, the port buffer in the
+#            strip under the pin, port.
+# Every input's port buffer is then kept from later repairs, which had taken out those of
+# axi_awaddr[2] and [3], and any that global placement's own repair removed is put back.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -71,33 +79,116 @@ proc new_port_buffer {bterm master} {
   return $inst
 }
 
-# Strip buffers under their pins
-set moved {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set name [$bterm getName]
-  set in_strip 0
+# The spine's north edge: TOP_LANDING_GAP below the north slices, past their halo
+set spine_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_BLOCK_MACROS) || [$inst getOrient] ne "R0"} continue
+  set y [[$inst getBBox] yMin]
+  set spine_top [expr {$spine_top eq "" ? $y : min($spine_top, $y)}]
+}
+if {$spine_top eq ""} {
+  error "top_port_buffers: no north slice"
+}
+set spine_top [expr {$spine_top - round($::env(TOP_LANDING_GAP) * $dbu)}]
+
+# A new buffer of master at (x, y), put on net's driving side: it takes over every load of net.
+# Returns the buffer; its input stays on net.
+set ::crossing_index 0
+proc split_net {net master x y prefix} {
+  set block [ord::get_db_block]
+  set index $::crossing_index
+  incr ::crossing_index
+  set inst [odb::dbInst_create $block $master ${prefix}_$index]
+  set out [odb::dbNet_create $block ${prefix}_net_$index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $out
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc in_strip_ports {name} {
   foreach pattern $::env(TOP_STRIP_PORTS) {
     if {[string match $pattern $name]} {
-      set in_strip 1
+      return 1
     }
   }
-  if {!$in_strip} continue
-  if {[$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]]} continue
-  set inst [port_buffer $bterm]
-  if {$inst eq ""} {
-    set inst [new_port_buffer $bterm $strip_master]
-  }
+  return 0
+}
+
+# Each crossing of a north slice gets a strong driver at one end and one load at the other,
+# and its net is kept from repair, which would otherwise put a weak buffer beside the driver
+# and let that drive the crossing.
+# Inputs: port, strip buffer (the port buffer, made strong), crossing, landing buffer in the
+# spine, the logic. Outputs: the logic, launch buffer in the spine, crossing, the output's
+# port buffer in the strip, port.
+set landing_master [[ord::get_db] findMaster $::env(TOP_LANDING_BUFFER)]
+if {$landing_master eq "NULL"} {
+  error "top_port_buffers: no cell $::env(TOP_LANDING_BUFFER)"
+}
+set strip_y [expr {($strip_y0 + $strip_y1) / 2}]
+set moved {}
+set crossings {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![in_strip_ports $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  $inst swapMaster $strip_master
-  set width [$strip_master getWidth]
-  $inst setLocation [expr {$pin_x - $width / 2}] [expr {($strip_y0 + $strip_y1) / 2}]
-  $inst setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {![llength [$net getITerms]]} continue
+    set inst [port_buffer $bterm]
+    if {$inst eq ""} {
+      set inst [new_port_buffer $bterm $strip_master]
+    }
+    $inst swapMaster $strip_master
+    $inst setLocation [expr {$pin_x - [$strip_master getWidth] / 2}] $strip_y
+    $inst setPlacementStatus PLACED
+    set crossing [[$inst findITerm Y] getNet]
+    split_net $crossing $landing_master $pin_x $spine_top noc_landing
+  } else {
+    # The output's port buffer drives the port alone.
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [llength [$net getITerms]] != 1} {
+      set inst [split_net $net $landing_master $pin_x $strip_y noc_port_buffer]
+      utl::info FLW 943 "top_port_buffers: output $name had lost its port buffer; one put back"
+    } else {
+      set inst [$driver getInst]
+    }
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $strip_y
+    $inst setPlacementStatus PLACED
+    # The launch buffer takes over the port buffer's input alone; other loads of the logic's
+    # net stay where they are.
+    set feed [[$inst findITerm A] getNet]
+    set index $::crossing_index
+    incr ::crossing_index
+    set launch [odb::dbInst_create $block $strip_master noc_launch_$index]
+    set crossing [odb::dbNet_create $block noc_launch_net_$index]
+    [$launch findITerm A] connect $feed
+    [$launch findITerm Y] connect $crossing
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $crossing
+    $launch setLocation [expr {$pin_x - [$strip_master getWidth] / 2}] $spine_top
+    $launch setPlacementStatus PLACED
+    $launch setDoNotTouch 1
+  }
   lappend moved [list $inst $pin_x $name]
+  lappend crossings $crossing $net
 }
 if {![llength $moved]} {
-  error "top_port_buffers: no input matches TOP_STRIP_PORTS ($::env(TOP_STRIP_PORTS))"
+  error "top_port_buffers: no port matches TOP_STRIP_PORTS ($::env(TOP_STRIP_PORTS))"
 }
 
 # The strip opens, and the legalizer puts the buffers on its rows.
@@ -114,9 +205,13 @@ foreach entry $moved {
   set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]
   set worst [expr {max($worst, $offset)}]
   $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
 }
-utl::info FLW 940 [format "top_port_buffers: %d NoC input buffers (%s) in the north strip, at most %.2f um from their pins" \
-  [llength $moved] $strip_master_name [expr {double($worst) / $dbu}]]
+foreach net $crossings {
+  $net setDoNotTouch 1
+}
+utl::info FLW 940 [format "top_port_buffers: %d NoC port buffers in the north strip, at most %.2f um from their pins; %d crossing and port nets kept from repair" \
+  [llength $moved] [expr {double($worst) / $dbu}] [llength $crossings]]
 
 # Every input's port buffer stays. Global placement's own repair takes some out, so those are
 # put back first, beside their pins. The clock's root and the inputs that case analysis holds
