@@ -1,0 +1,16 @@
+name,figure,value
+msc_slice,bench_accepted_per_kcycle,1000
+msc_slice,bench_read_hit_cycles,11
+msc_slice,bench_writebacks_per_kcycle,1000
+msc_slice,cell_area_um2,10790.4
+msc_slice,core_area_um2,25397.2
+msc_slice,die_area_um2,44640.4
+msc_slice,excepted_endpoints,32
+msc_slice,exceptions,3
+msc_slice,hold_slack_ns,0.005607
+msc_slice,period_ns,1.25
+msc_slice,power_mw,94.7351
+msc_slice,setup_slack_ns,0.087275
+msc_slice,synth_cells,35205
+msc_slice,timed_endpoints,92639
+msc_slice,wire_length_um,761051
