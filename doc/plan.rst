@@ -259,6 +259,19 @@ asserted, so a core reset alone never stops ``reg_clk``. The top passes its sync
 reset to each slice through one flop, and the slice registers it again before use. The cycle
 rules at the ports are in the Jarrah-MSC interface, section Resets.
 
+Clock trees. The slice's tree starts at its ``clk`` pin in the middle of the spine side; the
+SRAMs' clock pins are left off while it is built and then each hangs on a buffer of its own
+beside a leaf, so the SRAMs are clocked with the flops around them. A slice's registers lie
+its own insertion delay behind its ``clk`` pin, which its timing views give as the minimum
+and maximum clock tree path (about 300 and 425 ps at SS). The top's tree is built for the
+top's own registers alone, with the divider's gate as a branch of it. The slices' ``clk``
+pins are then fed from the port by a buffered H-tree of their own, equal in length to every
+column, and the top's tree is moved behind a chain of buffers at the port until the top's
+registers are clocked, on the mean, when the slices' registers are (pin arrival plus the
+middle of the view's minimum and maximum). The shared chain adds no skew among the top's
+registers, and the slices' registers lie within 5% of the period of the top registers that
+they exchange data with.
+
 Test
 ----
 
@@ -295,10 +308,15 @@ sized by its worst cut, between columns 2 and 3, where the east request bus (559
 fill bus (264), both outbound lanes (about 600), column 3's responses (525) and about 70
 control wires cross, some 2,000 in all. The horizontal layers M2, M4 and M6 give about 64
 tracks a micrometre together; with a third of them left for signals after rails, straps and
-vias, 2,000 wires need about 90 um, so the die is 900.16 x 507.42 um. The NoC logic sits in the
-middle of the spine below its pins (north, over slices 1 and 2), the link logic at the east
-end under column 3 (pins east at the spine), and the register block at the west end with the
-clock, reset and test pins.
+vias, 2,000 wires need about 90 um. The NoC logic sits in the middle of the spine below its
+pins (north, over slices 1 and 2), the link logic at the east end under column 3 (pins east at
+the spine), and the register block at the west end with the clock, reset and test pins.
+
+The NoC inputs cross a north slice on M7, about 210 um with no row beneath, and the port's
+own BUFx4 could not drive that wire within the library's slew limit (the first routed
+sign-off of the top read 565 ps against 320 ps). A strip of rows 4.32 um high along the north
+edge therefore holds each NoC input's port buffer, a BUFx12f right under its pin, which drives
+the crossing. The die is 900.16 x 511.74 um.
 
 M7 repeats every 15 um across the die: a 5 um band kept free by a routing blockage for the
 chip's NoC links (a third of the tracks), and 10 um for the top, holding one VDD and one VSS
@@ -316,18 +334,41 @@ grid crosses the top's M7 straps, as the integration notes state.
 Sizes
 -----
 
-============ ============================ ====================== =====================
-level        cells (first synthesis)      ``cells`` in limits    macros
-============ ============================ ====================== =====================
-``msc_slice`` 35,069 (``VWQ_DEPTH`` 8)    56,000                 11
-``jarrah_msc`` 40,815 (own cells)         32,000                 8 slices
-all levels   321,400                                             88 SRAMs
-============ ============================ ====================== =====================
+================ ============================ ====================== =====================
+level            cells (synthesis)            ``cells`` in limits    macros
+================ ============================ ====================== =====================
+``msc_slice``    35,216 (``VWQ_DEPTH`` 8)     56,000                 11
+``jarrah_msc``   40,872 (own cells)           32,000                 8 slices
+all levels       322,600                                             88 SRAMs
+================ ============================ ====================== =====================
 
 The plan estimated 28,000 cells a slice and 16,000 in the top. The write queue is about 1,000
 cells an entry rather than 750, and the top's registered gather and lanes alone hold 16,000
 flops, so both estimates are corrected to the figures above; the run record on sizes gives
-the breakdown. ``VWQ_DEPTH`` is 8, the depth in the accepted range nearest the estimate.
+the breakdown. ``VWQ_DEPTH`` is 8, the depth in the accepted range nearest the estimate. The
+figures are those of the frozen RTL; the first synthesis gave 35,069 and 40,815.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the tree that the README names for this pass. Its last
+change qualified the three write flags with their valid, after the four-state reset check
+found them unknown after reset. A later RTL change needs a reason from a sign-off or run
+report, a review or a failing test, and is recorded with it in ``runs/``.
+
+The outlines that the 47% starting utilization and the floorplan give:
+
+============== ========================= ================= ===========================
+level          die (width x height)      die area          core
+============== ========================= ================= ===========================
+``msc_slice``  215.00 x 207.63 um        44,640 um2        212.84 x 205.47 um, 47.0%
+``jarrah_msc`` 900.16 x 511.74 um        460,648 um2       898.00 x 509.58 um
+============== ========================= ================= ===========================
+
+The slice's width is fixed by the top's 15 um M7 period (a 225 um pitch with the 10 um
+channel) and its height by 47% of cells and SRAMs over the core. The top is four slice
+columns at that pitch with 4 um at each end, two slice rows, the 90 um spine and the 4.32 um
+north strip for the NoC input buffers, each with the core margin of 1.08 um.
 
 Protocol models
 ---------------

@@ -30,6 +30,12 @@ top timing ECO            top      GDS          +6.2      0          +14.1    --
 second slice sign-off     slice    sign-off     +74.4     0          +2.4     70       0     10,659 cells + 12,239 SRAM
 top slew repair ECO       top      sign-off     +11.5     0          +13.4    --       --    open: 211 slews
                                    timing
+M5 1.8 um over SRAMs      slice    sign-off     --        --         --       --       --    drop VSS 1.06% (stopped)
+middle macros aligned     slice    sign-off     +87.3     0          +5.6     209      0     SIGNOFF PASS, drop 0.62%
+north strip, H-tree       top      sign-off     (pass)    0          (pass)   --       --    105 slews; stopped in drc
+crossings kept            top      sign-off     +26.2     0          +8.6     27       0     81 slews
+                                   timing
+wide M7 crossings ECO     top      sign-off     +57.1     0          +8.8     27       0     299 slews; drop, drc
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -39,7 +45,12 @@ router's count, except in the sign-off rows, where it counts the deck's markers 
 block's.
 
 Records: Sizes and the write-queue depth (first synthesis), Placement of both levels (first
-placement and the west fill register), Clock trees, routing and the first sign-off (the rest).
+placement and the west fill register), Clock trees, routing and the first sign-off (up to the
+top slew repair ECO), Second pass (the rest). In the sign-off rows setup and hold are
+sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
+its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote for each level.
 The runs up to placement were made from the tree of commit ``e9e7914`` with ``make place-slice
 views-slice place-top``, and the later ones with ``make finish-slice views-slice finish-top``,
-all on four threads.
+all on four threads. The second pass was run from the trees of the commits that the README
+names, with ``make finish-slice views-slice finish-top``.

@@ -8,67 +8,98 @@ ASAP7 at 800 MHz as two hardened levels: `msc_slice` (placed eight times) and th
 
 ![The top after routing: eight slices in two rows across the spine](doc/images/jarrah_msc_routed.png)
 
-The figures below come from the tree of commit `52fb926` (runs/runs.rst names each run). The
-design is **not signed off**: both levels are routed to GDS, the slice's whole sign-off fails
-on IR drop alone (besides its record), and the top has had only its timing groups run.
+The figures below come from the tree of commit `489594a` (runs/runs.rst names each run). The
+slice is **signed off** (`SIGNOFF PASS` on its whole run). The top is **not**: its whole run
+fails on slew at the far ends of the NoC crossings over the north slices, on DRC (markers of
+nine rules beyond a stock block's, found in the windows that its deck had run), and on IR
+drop as the command reads it at the slices' middle nodes (a `tool:` row, below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +74.4 ps (sign-off), top +11.5 ps (sign-off timing groups) | second slice sign-off; top slew repair ECO |
-| hold, every mode and corner | slack at least 0 | slice +2.4 ps, top +13.4 ps | as above |
-| slew, capacitance, fanout | Liberty limits | slice clean; top 211 slews over 320 ps at SS | as above |
+| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +87.3 ps, top +57.1 ps | slice and top whole sign-offs |
+| hold, every mode and corner | slack at least 0 | slice +5.6 ps, top +8.8 ps | as above |
+| slew, capacitance, fanout | Liberty limits | slice clean; top 299 pins over 320 ps at SS, all at far ends of NoC crossings | as above |
 | read hit, first response beat | at most 12 cycles | 11 | testbench `+test=workload` |
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
 | writeback flits per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
-| static IR drop, slice share | 1.0% | VDD 1.006%, VSS 1.82% | second slice sign-off |
-| static IR drop, top share | 1.5% | not run | |
-| slice DRC, LVS, equivalence, routing | clean | clean (DRC on 93 of 462 windows, as the deck samples) | second slice sign-off |
+| static IR drop, slice share | 1.0% | VDD 0.62%, VSS 0.62% | slice whole sign-off |
+| static IR drop, top share | 1.5% | 0.90% (VDD) and 0.97% (VSS) at the top's own cells; 5.15% at the single node where the command puts each slice's current (`tool:` row) | top whole sign-off |
+| DRC, LVS, equivalence, routing | clean | slice clean (DRC on 93 of 462 windows, as the deck samples); top LVS, equivalence and routing clean; the deck had run on 654 of its 947 windows when these figures were taken, and had found markers of nine rules beyond a stock block's (GCUT.AUX.1, M4.W.5, M2.A.1, M5.W.5, V1.M2.EN.2, M6.W.5, M3.A.1, M2.S.2, M2.S.6), in the spine | whole sign-offs |
+| line and branch coverage | 90% | 100% of lines, 99.2% (slice) and 99.5% (top) of branches; the two arms left are excluded with their reason | coverage, run in CI |
+| mutants caught | 26 of 30, 14 of 20 | slice 29 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | mutant runs of both whole sign-offs |
 | slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
 | channels between slices | at most 12 um | 10 um | Placement of both levels |
-| SLVT share of cells | at most 35% | slice 0.3%, top 6.9% of its own cells, 1.7% with its blocks (routed) | `make check-slvt-*` on the routed layouts |
-| slice clock against the top's registers it meets | within 62.5 ps | worst u_slice2, 60.6 ps early at SS; FF comfortable | `make check-skew-top` on the routed layouts |
-| flat timing across the hierarchy | slack at least 0 | func SS setup +76.3 ps, func FF hold +8.2 ps between registers; shift passes too | `make check-flat-timing` on the routed layouts |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | testbench mutant run |
-| slice cells (planned 28,000; limit file 56,000) | | 35,069 synthesized | Sizes and the write-queue depth |
-| top cells (planned 16,000; limit file 32,000) | | 40,815 synthesized | Sizes and the write-queue depth |
+| SLVT share of cells | at most 35% | slice 0.5%, top 6.8% of its own cells, 1.9% with its blocks | `make check-slvt-*` on the final layouts |
+| slice clock against the top's registers it meets | within 62.5 ps | worst u_slice2/u_slice6, their registers' middle 54.8 ps after their top neighbours' mean at SS (32.7 ps at FF) | `make check-skew-top` |
+| flat timing across the hierarchy | slack at least 0 | func SS setup +87.3 ps, func FF hold +5.6 ps between registers (ports: +46.1 and +13.1 ps); shift passes too (SS hold +29.9 ps, FF hold +5.6 ps) | `make check-flat-timing` |
+| slice cells (planned 28,000; limit file 56,000) | | 35,216 synthesized | Sizes and the write-queue depth |
+| top cells (planned 16,000; limit file 32,000) | | 40,872 synthesized | Sizes and the write-queue depth |
 | port budgets after the ECO | 625 / 600 ps | not started | |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models, the full RTL of both levels, the
-testbench with its twelve runs and mutants, the constraints by mode, both levels placed on
-their designed floorplans within 5% of the period, and both levels routed to GDS.
+testbench with its twelve runs, mutants and coverage (both in CI), the constraints by mode,
+both levels routed to GDS on their designed floorplans, the slice's whole sign-off in both
+modes (PASS), the top's in both modes up to its deck (which had not finished), the project's own
+checks on the final layouts, and the **RTL freeze**: the RTL is frozen
+at this tree, after its last change (the write flags qualified by their valid, from the
+four-state reset check). Later RTL changes need a reason from a report, a review or a failing
+test. The outlines (doc/plan.rst, RTL freeze):
 
-Open (each with its figure in `signoff/pending`):
+| level | die | die area | core |
+|---|---|---|---|
+| `msc_slice` | 215.00 x 207.63 um | 44,640 um2 | 212.84 x 205.47 um, 47.0% at floorplan |
+| `jarrah_msc` | 900.16 x 511.74 um | 460,648 um2 | 898.00 x 509.58 um |
 
-- Slice IR drop, VDD 1.006% and VSS 1.82% against its 1.0% share, at the middle SRAMs and the
-  dirty-row table; a denser M5 grid over them is the next change.
-- Top: 211 slew violations (68 on NoC inputs whose wires cross a north slice on M7 with no
-  row for a buffer) and two port buffers removed by the repair; its whole sign-off has not
-  been run, and it carries about 60,000 hold buffers, near the size at which a whole sign-off
-  ran out of memory here.
-- The top's synthesized size (40,815 cells) is above its planned 32,000-cell limit, though
+Open (with its figure in `signoff/pending` where the sign-off command judges it):
+
+- Top, slew: 299 pins over the library's 320 ps at SS, all at the far ends of the NoC
+  crossings (210 um of M7 over a north slice, with no row beneath). Each crossing is driven by
+  a BUFx12f and kept from repair; the ECO that gave 111 of them the 0.16 um M7 width left more
+  pins over (299) than the layout before it (81). The widening is to be taken back, or given to
+  every crossing with the M7 tracks counted.
+- Top, IR drop (`tool:` rows): the command puts each slice's whole current on one node at the
+  slice's middle and reads 5.15% there, counting the slice's own M6 spreading that the slice's
+  run already holds to its share (0.62%). The top's own cells read at most 0.90% (VDD) and
+  0.97% (VSS) in the same run, against the top's 1.5% share. The own check that should stand
+  in (each slice's current spread over its M6 landings) is not written yet.
+- Top, DRC: markers of nine rules beyond a stock block's in the spine (GCUT.AUX.1 and M4.W.5
+  the most), not yet diagnosed; the top's deck samples 947 windows, about two and a half hours on
+  14 jobs here, and its whole run had not finished when these figures were taken: the other
+  groups all reported (above), and the levels, goals and record checks had not run.
+- The top's hold buffers: about 66,000 of its 142,000 standard cells. The top's own tree is
+  about 1,050 ps deep at SS, because the clock enters at the west end of the 900 um spine, and
+  the derates on that depth leave most flop-to-flop links short of hold.
+- Mutant survivors (within the bars, no better test written yet): in the slice's draw,
+  `threshold[0]` stuck at 0 in the slice's configuration register (a run with an odd
+  dirty-row threshold would catch it) and the dirty-row table's reset stuck at 1 as seen by
+  the pipeline's clean event; in the top's draw, `~head_valid` stuck at 1 in a column merge
+  node's skid logic (`msc_merge_node.v`, line 50).
+- The top's synthesized size (40,872 cells) is above its planned 32,000-cell limit, though
   within the size check's allowance; the corrected estimates are in `runs/`.
-- Own checks (`scripts/checks.mk`, run by `make signoff`), each seen to fail on a bad input:
-  the four-state reset check fails on the RTL, because the write flags `rsp_write`,
-  `noc_rsp_write` and `mc_tx_write` sit in registers without reset and are unknown until the
-  first transfer (listed in `signoff/pending`). The top's scan shift simulates one slice
-  with the top's own chains and traces the wiring of all 144; flat timing's port paths are
-  reported, not judged, since a flat run moves the mean clock reference.
-- Coverage in CI, RTL freeze, the hand-off views and the I/O ECO revision have not been
-  started.
+- The hand-off views through make and the I/O ECO revision have not been started.
 - The flow's own layout mode gives the scan ports an eight-cycle multicycle path, which rests
   on the shift protocol that the scan shift simulation asserts.
+
+Own checks (`scripts/checks.mk`, run by `make signoff`, each seen to fail once on a bad input)
+all pass on the final layouts: four-state reset (both levels), scan shift (the slice's 16
+chains; at the top its own 16 and one slice's 16 simulated, all 144 traced), SLVT share, clock
+insertion and skew (slice and top), and flat timing in the functional mode at SS and FF
+and in the shift mode.
 
 ## Use
 
 `make test` runs what CI runs on every landing: the sign-off command's lock, design,
-testbench and mutant checks, the SRAM unit tests, the slice through global placement with its
+testbench, coverage and mutant checks, the SRAM unit tests, the slice through global placement with its
 constraint, macro and supply checks, equivalence of that netlist to the RTL, the early
 constraint checks of both levels, and the floorplan check. `make place-slice` and
 `make place-top` run the layout flow to placement, `make finish-slice` and `make finish-top` to
-GDS, and `make signoff` rebuilds both levels and runs a whole sign-off of each. `make model`
-runs the protocol models (it needs Debian's `rumur`). CI takes about 23 minutes.
+GDS, and `make signoff` rebuilds both levels and runs a whole sign-off of each, then the own
+checks. `runs/signoff.csv` is written by the sign-off command (`signoff run ... --record`),
+which compares each later run's main figures with it. `make model`
+runs the protocol models (it needs Debian's `rumur`). CI took about 20 minutes on a clean clone
+of commit `489594a`.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
