@@ -35,7 +35,7 @@ middle macros aligned     slice    sign-off     +87.3     0          +5.6     20
 north strip, H-tree       top      sign-off     (pass)    0          (pass)   --       --    105 slews; stopped in drc
 crossings kept            top      sign-off     +26.2     0          +8.6     27       0     81 slews
                                    timing
-wide M7 crossings ECO     top      sign-off     +57.1     0          +8.8     27       0     299 slews; drop, drc
+wide M7 crossings ECO     top      sign-off     +57.1     0          +8.8     27       0     299 slews; drop (tool)
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
