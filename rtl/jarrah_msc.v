@@ -632,8 +632,7 @@ module jarrah_msc #(
   );
   msc_merge_node #(
     .WIDTH     (525),
-    .LINE_MODE (0),
-    .LATE_READY (1)
+    .LINE_MODE (0)
   ) u_rsp_final (
     .clk       (clk),
     .rst_n     (core_reset_n),

@@ -4,14 +4,9 @@
 // place free the ready goes to an input that is waiting, and to each in turn when both are. In
 // line mode the top data bit marks a last beat and the node changes input only after one, so
 // the beats of a flit stay together.
-// LATE_READY is 1 where out_ready arrives late in the cycle, from a port. The head register's
-// clock gate then opens without out_ready, and a multiplexer holds the head while it waits, so
-// that out_ready reaches registers' data inputs only and no clock gate's enable, which is timed
-// against the gate's earlier clock.
 module msc_merge_node #(
   parameter WIDTH = 525,
-  parameter LINE_MODE = 0,
-  parameter LATE_READY = 0
+  parameter LINE_MODE = 0
 ) (
   input              clk,
   input              rst_n,
@@ -89,30 +84,15 @@ module msc_merge_node #(
   // Head register
   wire head_clock;
 
-  wire [WIDTH-1:0] head_load = skid_valid ? skid_data : first_is1 ? in1_data : in0_data;
-  wire             head_enable;
-  wire [WIDTH-1:0] head_next;
-
-  generate
-    if (LATE_READY != 0) begin : g_late_ready
-      // Open when the head may take an item; a head that waits keeps its data.
-      assign head_enable = ~head_valid | skid_valid | take_any;
-      assign head_next = (head_valid & ~out_ready) ? head_data : head_load;
-    end else begin : g_ready
-      assign head_enable = ~head_valid | out_ready;
-      assign head_next = head_load;
-    end
-  endgenerate
-
   msc_clock_gate u_head_clock_gate (
     .clk         (clk),
-    .enable      (head_enable),
+    .enable      (~head_valid | out_ready),
     .test_enable (scan_en),
     .gclk        (head_clock)
   );
 
   always @(posedge head_clock) begin
-    head_data <= head_next;
+    head_data <= skid_valid ? skid_data : first_is1 ? in1_data : in0_data;
   end
 
   // Skid register
