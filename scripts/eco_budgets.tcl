@@ -140,10 +140,15 @@ dict for {group entry} $groups {
 
   set failing 0
   set ends 0
+  set listed {}
   foreach path [find_timing_paths -path_delay $min_max -path_group $group -group_path_count 1000000] {
     incr ends
     if {[get_property $path slack] < 0} {
       incr failing
+      if {[llength $listed] < 20} {
+        lappend listed [format "%.1f ps %s -> %s" [expr {[get_property $path slack] * $ps}] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
     }
   }
 
@@ -160,6 +165,9 @@ dict for {group entry} $groups {
 
   puts [format "eco_budgets: %-12s %s worst %7.1f ps, %d of %d endpoints failing, %s delay %.1f ps, %s -> %s" \
     $group $check $slack $failing $ends $direction $external $start $end]
+  foreach line $listed {
+    puts "eco_budgets:   failing $line"
+  }
   if {abs($external - $expected) > 0.05} {
     puts "eco_budgets: $group carries $external ps at its port, not the $expected ps set here"
     lappend failed $group
