@@ -13,7 +13,12 @@ TOP_ECO_REPORTS := $(TOP_ECO_WORK)/reports/asap7/jarrah_msc/eco
 TOP_ECO_FINAL   := $(TOP_ECO_WORK)/final
 TOP_ECO_SDC     := constraints/jarrah_msc_eco.sdc
 TOP_ECO_FLOW     = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ECO_WORK)) \
-                   FLOW_VARIANT=eco SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(TOP_ECO_SDC))
+                   FLOW_VARIANT=eco SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(TOP_ECO_SDC)) \
+                   ECO_SPACING_WINDOW=$(ECO_SPACING_WINDOW)
+
+# Half-width, in um, of the M7 window in which a crossing flanked by neighbours one track away
+# is routed again on a free track (eco_io.tcl)
+ECO_SPACING_WINDOW ?= 3
 
 # The base's database and stitch report, read and never written
 TOP_ECO_BASE_ODB    := $(TOP_RESULTS)/6_final.odb

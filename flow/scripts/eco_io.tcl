@@ -207,6 +207,7 @@ foreach lane $lanes {
   odb::dbObstruction_create $block $layer [$die xMin] $y0 [$core xMin] $y1
   odb::dbObstruction_create $block $layer [$core xMax] $y0 [$die xMax] $y1
 }
+set ::eco_south_row [lrange [lindex $lanes 0] 1 2]
 
 # M7 keeps its whole capacity in this session: the link's crossings fill much of it over the
 # south slice row.
@@ -314,6 +315,206 @@ foreach round {1 2 3} {
   set setup [sta::worst_slack_cmd max]
   if {[sta::worst_slack_cmd min] >= 0 && ($setup >= 0 || $gain < 2)} break
 }
+
+# Crossings between two neighbours
+# Detailed routing does not keep every crossing on its spacing rule: on the base of commit
+# 144ea69 it left 13 pairs one track apart over the whole slice, and in one group of three the
+# middle crossing had a neighbour one track away on each side. Sign-off's timer read that
+# crossing's far end at 348 ps at SS, against 256 ps for a crossing with one such neighbour and
+# 137 ps for one with none; the flow's timer read 209 ps on the same parasitics, so repair
+# never saw it. A stronger driver doesn't cure it: on sign-off's timer BUFx16f gave 338 ps and
+# BUFx24 330 ps (runs/06_io_eco.rst). Each crossing with a neighbour one track away on both
+# sides over the slice row is therefore routed again on a free track near its pins: its wire
+# goes, every other free M7 track within ECO_SPACING_WINDOW um of it is blocked over the slice
+# row, the router takes it, and the blockages go again. A free track is one with no metal of
+# any net and no blockage on it or on the tracks on either side, so that wherever among those
+# three the router puts the crossing, no wire stands one track from it on both sides.
+proc eco_m7_runs {} {
+  set block [ord::get_db_block]
+  lassign $::eco_south_row row_y0 row_y1
+  set crossing [dict create]
+  foreach net $::eco_crossing_nets {
+    dict set crossing [$net getName] 1
+  }
+  set runs {}
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} continue
+          if {[$box yMax] <= $row_y0 || [$box yMin] >= $row_y1} continue
+          lappend shapes [list [$box xMin] [$box xMax] [$net getName]]
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+      if {[$shape yMax] <= $row_y0 || [$shape yMin] >= $row_y1} continue
+      lappend shapes [list [$shape xMin] [$shape xMax] [$net getName]]
+      if {[dict exists $crossing [$net getName]] &&
+          [$shape yMax] - [$shape yMin] > 0.5 * ($row_y1 - $row_y0)} {
+        lappend runs [list [$net getName] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M7"} continue
+    if {[$box yMax] <= $row_y0 || [$box yMin] >= $row_y1} continue
+    lappend shapes [list [$box xMin] [$box xMax] ""]
+  }
+  return [list $runs $shapes]
+}
+
+proc eco_flanked {runs pitch} {
+  set flanked {}
+  set sorted [lsort -integer -index 1 $runs]
+  for {set i 1} {$i < [llength $sorted] - 1} {incr i} {
+    lassign [lindex $sorted $i] name x0
+    set left [expr {$x0 - [lindex $sorted $i-1 1]}]
+    set right [expr {[lindex $sorted $i+1 1] - $x0}]
+    if {$left <= $pitch && $right <= $pitch} {
+      lappend flanked $name
+    }
+  }
+  return $flanked
+}
+
+proc eco_space_crossings {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  set tracks [lsort -integer [$grid getGridX]]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  for {set k 1} {$k < [llength $tracks]} {incr k} {
+    if {[lindex $tracks $k] - [lindex $tracks $k-1] != $pitch} {
+      error "eco_io: M7 tracks are not evenly spaced at x = [lindex $tracks $k]"
+    }
+  }
+  set half [expr {[$layer getWidth] / 2}]
+  set window [expr {round($::env(ECO_SPACING_WINDOW) * $dbu)}]
+  lassign $::eco_south_row row_y0 row_y1
+
+  lassign [eco_m7_runs] runs shapes
+  set flanked [eco_flanked $runs $pitch]
+  utl::info FLW 971 "eco_io: [llength $flanked] crossings with a neighbour one track away on both sides"
+  if {![llength $flanked]} {
+    return 0
+  }
+
+  # Tracks that hold metal or a blockage, the moving crossings' own wires left out
+  set moving [dict create]
+  foreach name $flanked {
+    dict set moving $name 1
+  }
+  set origin [lindex $tracks 0]
+  set last [expr {[llength $tracks] - 1}]
+  set taken [dict create]
+  foreach entry $shapes {
+    lassign $entry x0 x1 name
+    if {$name ne "" && [dict exists $moving $name]} continue
+    set k0 [expr {max(0, int(ceil(double($x0 - $half - $origin + 1) / $pitch)))}]
+    set k1 [expr {min($last, int(floor(double($x1 + $half - $origin - 1) / $pitch)))}]
+    for {set k $k0} {$k <= $k1} {incr k} {
+      dict set taken [lindex $tracks $k] 1
+    }
+  }
+
+  # A target for each: the free track nearest its pins whose neighbours are free too
+  set kept {}
+  set blocked {}
+  set index [dict create]
+  set i 0
+  foreach track $tracks {
+    dict set index $track $i
+    incr i
+  }
+  foreach name $flanked {
+    set net [$block findNet $name]
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set best ""
+    foreach track $tracks {
+      if {abs($track - $x) > $window} continue
+      set k [dict get $index $track]
+      if {$k == 0 || $k == [llength $tracks] - 1} continue
+      set trio [lrange $tracks $k-1 $k+1]
+      set free 1
+      foreach t $trio {
+        if {[dict exists $taken $t]} {
+          set free 0
+        }
+      }
+      if {!$free} continue
+      if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+        set best $track
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 972 "eco_io: no free track within $::env(ECO_SPACING_WINDOW) um of crossing $name"
+      continue
+    }
+    set k [dict get $index $best]
+    foreach t [lrange $tracks $k-1 $k+1] {
+      dict set taken $t 1
+      lappend kept $t
+    }
+    lappend blocked [list $name $best $x]
+  }
+  if {![llength $blocked]} {
+    return 0
+  }
+
+  # Blockages on every other free track near the moving crossings
+  eco_remove_fill
+  global_route -start_incremental
+  set obstructions {}
+  set covered [dict create]
+  foreach entry $blocked {
+    lassign $entry name best x
+    foreach track $tracks {
+      if {abs($track - $x) > $window + $pitch && abs($track - $best) > $window} continue
+      if {[dict exists $taken $track] || [dict exists $covered $track]} continue
+      dict set covered $track 1
+      lappend obstructions [odb::dbObstruction_create $block $layer         [expr {$track - $half}] $row_y0 [expr {$track + $half}] $row_y1]
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 973 [format "eco_io: crossing %s to the track at x = %.3f um (pins at %.3f um)" \
+      $name [expr {double($best) / $dbu}] [expr {double($x) / $dbu}]]
+  }
+  global_route -end_incremental
+  eco_route spacing
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+
+  lassign [eco_m7_runs] runs shapes
+  set left [eco_flanked $runs $pitch]
+  utl::info FLW 974 "eco_io: [llength $left] crossings left with a neighbour one track away on both sides"
+  return [llength $blocked]
+}
+
+if {[eco_space_crossings]} {
+  eco_extract 6_0_spacing
+  eco_constraints
+  eco_report_timing "crossing spacing"
+}
+
 foreach {object flag} $clock_flags {
   $object setDoNotTouch $flag
 }
