@@ -145,23 +145,69 @@ foreach gate $gates {
   lappend drivers($home) $gate
   if {![dict size $by_column]} continue
 
-  # The gate itself moves to the middle of its own column's registers.
+  # A gate named in CTS_SPLIT_GATES drives at most CTS_SPLIT_SIZE registers: each column's share
+  # is cut, in order of x, into runs of about equal size, each behind a copy of its own. Its
+  # copies then sit near their registers, below the column's tree, and the balancing puts the
+  # delay ahead of them, so that their clock, against which their enable is timed, comes late.
+  set split 0
+  foreach pattern [expr {[info exists ::env(CTS_SPLIT_GATES)] ? $::env(CTS_SPLIT_GATES) : ""}] {
+    if {[string match $pattern [$gate getName]]} {
+      set split 1
+    }
+  }
+  set groups {}
+  dict for {column iterms} $by_column {
+    if {!$split || [llength $iterms] <= $::env(CTS_SPLIT_SIZE)} {
+      lappend groups [list $column $iterms]
+      continue
+    }
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms {
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    set count [expr {int(ceil(double([llength $sorted]) / $::env(CTS_SPLIT_SIZE)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set first [expr {$k * [llength $sorted] / $count}]
+      set last [expr {($k + 1) * [llength $sorted] / $count - 1}]
+      lappend groups [list $column [lmap entry [lrange $sorted $first $last] { lindex $entry 1 }]]
+    }
+  }
+
+  # The gate itself moves to the middle of the first group of its own column.
+  set own -1
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    if {[lindex $groups $g 0] == $home} {
+      set own $g
+      break
+    }
+  }
   set xs {}
   set ys {}
-  foreach iterm [dict get $by_column $home] {
+  foreach iterm [lindex $groups $own 1] {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
   $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  dict for {column iterms} $by_column {
-    if {$column == $home} continue
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column$column]
+  set seen [dict create]
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    lassign [lindex $groups $g] column iterms
+    if {$g == $own} {
+      # The gate's own registers that another group takes move below.
+      continue
+    }
+    set suffix _column$column
+    if {[dict exists $seen $column] || $column == $home} {
+      dict incr seen $column
+      set suffix ${suffix}_[dict get $seen $column]
+    } else {
+      dict set seen $column 0
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block [$gated getName]_column$column]
+    set net [odb::dbNet_create $block [$gated getName]$suffix]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     set xs {}
