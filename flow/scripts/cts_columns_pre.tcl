@@ -121,6 +121,7 @@ foreach iterm [$root_net getITerms] {
 
 # Group drivers of each column: a gate's registers in other columns move to a copy of it there.
 set copies 0
+set ::cts_split_gates {}
 for {set column 0} {$column < $column_count} {incr column} {
   set drivers($column) {}
 }
@@ -146,13 +147,24 @@ foreach gate $gates {
   if {![dict size $by_column]} continue
 
   # A gate named in CTS_SPLIT_GATES drives at most CTS_SPLIT_SIZE registers: each column's share
-  # is cut, in order of x, into runs of about equal size, each behind a copy of its own. Its
-  # copies then sit near their registers, below the column's tree, and the balancing puts the
-  # delay ahead of them, so that their clock, against which their enable is timed, comes late.
+  # is cut, in order of x, into runs of about equal size, each behind a copy of its own, of the
+  # cell CTS_SPLIT_CELL, which drives its run with no tree below it. The copies then sit among
+  # their registers, and the balancing puts the delay ahead of them, so that their clock,
+  # against which their enable is timed, comes late.
   set split 0
   foreach pattern [expr {[info exists ::env(CTS_SPLIT_GATES)] ? $::env(CTS_SPLIT_GATES) : ""}] {
     if {[string match $pattern [$gate getName]]} {
       set split 1
+    }
+  }
+  if {$split} {
+    lappend ::cts_split_gates $gate
+    if {$::env(CTS_SPLIT_CELL) ne ""} {
+      set master [[ord::get_db] findMaster $::env(CTS_SPLIT_CELL)]
+      if {$master eq "NULL"} {
+        error "cts_columns_pre: no cell $::env(CTS_SPLIT_CELL)"
+      }
+      $gate swapMaster $master
     }
   }
   set groups {}
@@ -204,6 +216,9 @@ foreach gate $gates {
       dict set seen $column 0
     }
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+    if {$split} {
+      lappend ::cts_split_gates $copy
+    }
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -287,7 +302,10 @@ foreach entry $::cts_column_nodes {
   foreach driver $drivers($column) {
     if {[string match ICG* [[$driver getMaster] getName]]} {
       [$driver findITerm CLK] connect $net
-      lappend clock_nets [[[$driver findITerm GCLK] getNet] getName]
+      # A split gate drives its run of registers itself, with no tree below it.
+      if {[lsearch -exact $::cts_split_gates $driver] < 0} {
+        lappend clock_nets [[[$driver findITerm GCLK] getNet] getName]
+      }
     } else {
       lappend clock_nets [[[$driver findITerm Y] getNet] getName]
     }
@@ -299,7 +317,8 @@ foreach entry $::cts_column_nodes {
 # Gates behind other gates keep their place and get a tree of their own.
 set nested 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0 ||
+      [lsearch -exact $::cts_split_gates $inst] >= 0} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL" && [lsearch -exact $clock_nets [$gated getName]] < 0} {
     lappend clock_nets [$gated getName]
