@@ -119,6 +119,27 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# Runs of at most size registers, each compact: the set is halved across its longer side, at
+# its median, until each part is small enough.
+proc split_runs {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]]
+  # The halves keep whole multiples of size where they can, so that few runs are short.
+  set count [expr {int(ceil(double([llength $iterms]) / $size))}]
+  set first [expr {($count / 2) * [llength $iterms] / $count}]
+  set low [lmap entry [lrange $sorted 0 [expr {$first - 1}]] { lindex $entry 1 }]
+  set high [lmap entry [lrange $sorted $first end] { lindex $entry 1 }]
+  return [concat [split_runs $low $size] [split_runs $high $size]]
+}
+
 # Group drivers of each column: a gate's registers in other columns move to a copy of it there.
 set copies 0
 set ::cts_split_gates {}
@@ -147,7 +168,7 @@ foreach gate $gates {
   if {![dict size $by_column]} continue
 
   # A gate named in CTS_SPLIT_GATES drives at most CTS_SPLIT_SIZE registers: each column's share
-  # is cut, in order of x, into runs of about equal size, each behind a copy of its own, of the
+  # is cut into compact runs (split_runs), each behind a copy of its own, of the
   # cell CTS_SPLIT_CELL, which drives its run with no tree below it. The copies then sit among
   # their registers, and the balancing puts the delay ahead of them, so that their clock,
   # against which their enable is timed, comes late.
@@ -173,14 +194,8 @@ foreach gate $gates {
       lappend groups [list $column $iterms]
       continue
     }
-    set sorted [lsort -integer -index 0 [lmap iterm $iterms {
-      list [lindex [[$iterm getInst] getLocation] 0] $iterm
-    }]]
-    set count [expr {int(ceil(double([llength $sorted]) / $::env(CTS_SPLIT_SIZE)))}]
-    for {set k 0} {$k < $count} {incr k} {
-      set first [expr {$k * [llength $sorted] / $count}]
-      set last [expr {($k + 1) * [llength $sorted] / $count - 1}]
-      lappend groups [list $column [lmap entry [lrange $sorted $first $last] { lindex $entry 1 }]]
+    foreach run [split_runs $iterms $::env(CTS_SPLIT_SIZE)] {
+      lappend groups [list $column $run]
     }
   }
 
