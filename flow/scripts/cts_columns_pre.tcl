@@ -119,25 +119,29 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Runs of at most size registers, each compact: the set is halved across its longer side, at
-# its median, until each part is small enough.
-proc split_runs {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
+# Runs of at most size registers and span um on either side: the set is halved across its
+# longer side, at its median, until each part is small enough, so that a register placed away
+# from the others gets a copy of its own rather than a long wire.
+proc split_runs {iterms size span} {
   set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
   set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $iterms] <= 1 ||
+      ([llength $iterms] <= $size && max($width, $height) <= $span * $dbu)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index 0 [lmap iterm $iterms {
     list [lindex [[$iterm getInst] getLocation] $axis] $iterm
   }]]
   # The halves keep whole multiples of size where they can, so that few runs are short.
-  set count [expr {int(ceil(double([llength $iterms]) / $size))}]
+  set count [expr {max(2, int(ceil(double([llength $iterms]) / $size)))}]
   set first [expr {($count / 2) * [llength $iterms] / $count}]
   set low [lmap entry [lrange $sorted 0 [expr {$first - 1}]] { lindex $entry 1 }]
   set high [lmap entry [lrange $sorted $first end] { lindex $entry 1 }]
-  return [concat [split_runs $low $size] [split_runs $high $size]]
+  return [concat [split_runs $low $size $span] [split_runs $high $size $span]]
 }
 
 # Group drivers of each column: a gate's registers in other columns move to a copy of it there.
@@ -168,10 +172,10 @@ foreach gate $gates {
   if {![dict size $by_column]} continue
 
   # A gate named in CTS_SPLIT_GATES drives at most CTS_SPLIT_SIZE registers: each column's share
-  # is cut into compact runs (split_runs), each behind a copy of its own, of the
-  # cell CTS_SPLIT_CELL, which drives its run with no tree below it. The copies then sit among
-  # their registers, and the balancing puts the delay ahead of them, so that their clock,
-  # against which their enable is timed, comes late.
+  # is cut into runs no wider than CTS_SPLIT_SPAN um (split_runs), each behind a copy of its
+  # own, of the cell CTS_SPLIT_CELL, which drives its run with no tree below it. The copies then
+  # sit among their registers, and the balancing puts the delay ahead of them, so that their
+  # clock, against which their enable is timed, comes late.
   set split 0
   foreach pattern [expr {[info exists ::env(CTS_SPLIT_GATES)] ? $::env(CTS_SPLIT_GATES) : ""}] {
     if {[string match $pattern [$gate getName]]} {
@@ -190,11 +194,11 @@ foreach gate $gates {
   }
   set groups {}
   dict for {column iterms} $by_column {
-    if {!$split || [llength $iterms] <= $::env(CTS_SPLIT_SIZE)} {
+    if {!$split} {
       lappend groups [list $column $iterms]
       continue
     }
-    foreach run [split_runs $iterms $::env(CTS_SPLIT_SIZE)] {
+    foreach run [split_runs $iterms $::env(CTS_SPLIT_SIZE) $::env(CTS_SPLIT_SPAN)] {
       lappend groups [list $column $run]
     }
   }
