@@ -211,11 +211,18 @@ and timed on the base layout's sign-off extraction.
        to -7.7 ps. Of the gate path only about 118 ps is logic that repair can shorten; the
        crossing takes 164 ps and the gate's clock arrives 280 ps before the reference.
      - high
-     - Open. Proposed: the head gate enabled without ``noc_rsp_ready`` and a hold multiplexer
-       on the head's data, and the ingress registers placed at their landing buffers; no
-       extra ingress register, which would take the read hit from 11 to 12 cycles. The base
-       of commit 144ea69 reads -78.5 ps at 625 ps, and the ECO's layout -68.4 ps.
-     - ``make report-eco-budgets`` on the ECO layout (NoC inputs at or above 0 at SS)
+     - The proposed hold multiplexer moved the miss to the head's data inputs, where hold
+       repair put its buffers (-57.8 ps; reverted). Fixed on the base at its cause instead:
+       the head gate's copies each drive a run of at most 16 registers within 50 um with no
+       tree below them, so that their clock comes late; the slice hash is taken from the
+       registered address, so that every NoC input meets a register through at most one
+       multiplexer; and the base's layout mode times the NoC port at 625 ps. The rebuilt
+       base reads +10.9 ps at 625 ps on the flow's extraction, with the head registers'
+       clock slew at most 54.0 ps at TT (runs/05_closure.rst); no extra ingress register.
+       Open until the sign-offs of the base and the ECO: the ECO's layout of the old base
+       reads -68.4 ps.
+     - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
+       above 0 at SS)
    * - 26
      - The link outputs come from flops 200 to 450 um from their new launch points. On the
        base they have only +24.8 ps at 600 ps, and a crossing adds about 114 ps at SS, so

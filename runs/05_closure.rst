@@ -357,3 +357,115 @@ current spread over its landings reads 1.10% and 1.07%. The pending rows stay. T
 run's DRC (947 windows) was still running when the session ended, so no whole run of this
 layout has finished, and the top's setup (+46.5 ps) and hold (+5.0 ps) above are those of
 its slack check. The next session runs the slice's and then the top's whole sign-off alone.
+
+The NoC inputs at the ECO's budget
+----------------------------------
+
+The I/O ECO keeps the NoC pins and the base's cells on the NoC paths and tightens the port's
+budget from 500 to 625 ps (design review row 25). On the base of commit 144ea69, rebuilt as
+commit 068e913 to the same layout, ``make report-eco-budgets`` reads at SS:
+
+.. code-block:: text
+
+   eco_budgets: noc_inputs   setup worst   -78.5 ps, 4 of 1133 endpoints failing, input delay 625.0 ps, noc_rsp_ready -> u_rsp_final.u_head_clock_gate.u_icg_column1/ENA
+   eco_budgets: noc_outputs  setup worst    71.1 ps, 0 of 527 endpoints failing
+
+``noc_rsp_ready`` gates the response node's head register, so it reaches the enable of that
+register's clock gate. The path is 954 ps from the budgets' reference register's clock, 625 of
+them outside the block, 142 the crossing over the north slice and the rest two gates and a
+buffer; but the gate is timed against its own clock, which arrives 273 ps before the reference
+register's, since the gate sits above a tree of three levels, and its setup is 61.5 ps. Each
+attempt below was laid out from a clean top (the slice as signed off) on four threads, and
+timed by ``make report-eco-budgets`` on the flow's own extraction of the final layout; the
+flow's setup and hold are its last figures, with the port hold margin:
+
+=================================== ======= ========== ========== ================= ==============
+layout                              commit  NoC in     NoC out    failing ends      flow setup /
+                                            at SS      at SS                        hold
+=================================== ======= ========== ========== ================= ==============
+base                                068e913 -78.5 ps   +71.1 ps   4 head gates      +60.6 / +10.1
+1 head held by a multiplexer        bd76469 -57.8 ps   +62.8 ps   26 head data      +55.1 / +1.8
+2 head gate split, 40 a copy        8a14366 -62.0 ps   +64.4 ps   4 slice hash      +57.1 / +10.1
+3 slice hashed after the register   cc65d43 -20.8 ps   +93.9 ps   2 head gates      +82.0 / +10.1
+4 copies of 24 with no tree         68aa9f4 -31.1 ps   +78.0 ps   1 data, 2 gates   +53.6 / +1.4
+5 layout mode at 625 ps             7dcce3c +39.8 ps   +75.2 ps   none              +29.2 / +10.0
+6 compact runs of 16                cdc7a2e +25.4 ps   +93.3 ps   none              +12.6 / -3.9
+7 6, runs no wider than 40 um       (none)  -20.6 ps   +99.4 ps   20 head gates     -35.2 / +10.0
+8 6, runs wider than 40 um keep a   (none)  +1.6 ps    +139.1 ps  none              +18.8 / +10.1
+  tree
+9 6, runs no wider than 50 um       08703ae +10.9 ps   +125.6 ps  none              +19.8 / +10.1
+=================================== ======= ========== ========== ================= ==============
+
+1. The head register took ``noc_rsp_ready`` on its data inputs through a multiplexer, and its
+   gate opened without it. The miss moved from the gate's enable to the head's 525 data
+   inputs: the port's hold at FF against the head's late clock put five hold buffers
+   (143 ps at SS) after the multiplexer, on the same path. Reverted by commit 068e913.
+2. ``CTS_SPLIT_GATES`` names the head gate, and ``cts_columns_pre.tcl`` cuts its registers, in
+   order of x, into runs of at most ``CTS_SPLIT_SIZE``, each behind a copy of the gate; the
+   balancing then puts its delay ahead of the copies. The head gates met 625 ps, and four
+   ingress registers of the slice hash missed instead: ``noc_req_addr[23]`` crosses a tree of
+   full adders that gathers bits from pins 375 um apart, behind an HB1xp67 and an HB3xp67 that
+   hold repair put there (177 ps).
+3. The ingress register keeps the address only, and the slice is hashed from it on the way
+   out, so that every NoC input reaches a register through at most one multiplexer. The hash
+   ends were gone; two head-gate copies missed, the tree builder having built two levels below
+   each (a root buffer and three leaves for 37 registers), which left their clock 230 ps ahead
+   of the reference.
+4. Each copy is an ICGx5 (``CTS_SPLIT_CELL``) that drives its run of at most 24 registers
+   itself. The head gates came to -11.2 and -3.4 ps, and a data input that the layout's repair
+   had left behind three BUFx2 on a long wire missed (``noc_req_data[370]``, 260 ps): at the
+   base's 500 ps it had 94 ps to spare, so repair never made it faster.
+5. The constraints' layout mode times the NoC port at 625 ps, so that the base's repair closes
+   it; sign-off's func mode keeps the specification's 500 ps. Every NoC input met 625 ps, and
+   hold at FF passed in every port group. But with no tree below them, runs cut in order of x
+   spread up to 265 um, and the head registers' clock slew read 187.8 ps at TT, against
+   sign-off's 60 ps (a probe of the head registers' clock pins on the flow's extraction).
+6. ``split_runs`` halves a gate's registers at the median across the longer side of their
+   box until each run has at most 16. Most runs read 26 to 54 ps at TT, and three that took
+   registers placed away from the rest 57.8, 85.6 and 146.4 ps.
+7. Runs are also halved while wider than 40 um, so that a register placed away from the rest
+   gets a copy of its own (a variant of commit cdc7a2e that was not committed: ``split_runs``
+   as in commit 08703ae with ``CTS_SPLIT_SPAN`` 40). The clock slew came to at most 49.4 ps
+   at TT, but 79 gate copies (against 61) spread the enable's tree, and 20 head-gate copies
+   missed by up to 20.6 ps.
+8. Runs wider than 40 um keep the tree builder below their copy instead (a variant of commit
+   cdc7a2e, not committed). The builder left the five registers of a run 215 um tall on the
+   copy's one net: 165.0 ps at TT.
+9. As 7 with 50 um (commit 08703ae): 75 gate copies, the head registers' clock slew at most
+   54.0 ps at TT on the flow's extraction (limit 60), every NoC input and output met at
+   625 ps, hold at FF in every port group. The link's ports miss 600 ps on the base
+   (-128.8 ps at the entry gates, -10.7 ps on an output); the ECO rebuilds those paths behind
+   its landing registers and launch buffers.
+
+The base at commit 08703ae has had no sign-off: its clock slew has 6 ps of margin on the
+flow's extraction, and its NoC inputs 10.9 ps; the ECO's layout on it has not been run.
+
+Whole sign-offs of the layouts of commit 068e913
+------------------------------------------------
+
+The slice's whole run and then the top's ran alone, each with ``--record``, on the layouts
+of commit 068e913 (whose final netlists repeat those of commit 144ea69 byte for byte):
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 10124 s
+           note: the deck ran on 947 of the die's 4732 windows; --seed draws others
+           note: 404228 markers lie in 13 rules that stock blocks break too, and are not judged
+   OPEN  ir           0 of 2 items passed, 3472 s
+           fail drop/VDD: 3.9497 % (at most 1.5), 24.9 mV at u_slice4 (112.599, 111.153) [open: tool: ...]
+           fail drop/VSS: 3.9395 % (at most 1.5), 24.8 mV at u_slice6 (562.599, 111.537) [open: tool: ...]
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail msc_slice: build/signoff/msc_slice/report.json says PASS, but changed since: rtl/msc_noc_ingress.v
+   SIGNOFF FAIL jarrah_msc (not signed off): 27 passed; failed: levels; open: ir
+
+The top's DRC finished for the first time: its windows took 2 to 5 minutes each at 11 jobs
+beside the layout runs above, 2 h 20 min in all. Setup +46.5 ps (func, SS) and hold +5.0 ps
+(FF); clocks, slack, electrical, mutants (30 of 30, 19 of 20 control: survivor #106), LVS,
+equivalence and routing passed. ``levels`` read the checkout at the end of the run, after
+commit cc65d43 had changed ``msc_noc_ingress.v`` in it; run alone on a clean checkout of
+commit 068e913 (``--only levels``), it passes. The IR rows were tried again in signoff 1.6d
+and read as before, and the slices' currents were in place this time ("each msc_slice counts
+with the 94.74 mW of its own run"), so the rows stay. A second draw of the slice's deck
+(``--only drc --seed 2``) passed on another 93 of its 462 windows.
+

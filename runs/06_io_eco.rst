@@ -6,11 +6,13 @@ starts from the base's routed database. It moves the 1,075 link pins to the sout
 base's order, adds the 520 landing registers of the patch on existing ungated clock leaves
 and stitches them into the top's chains 128 to 143, buffers each link crossing at the south
 strip and at the spine, repairs and routes the changed nets, and writes a count of what it
-added, moved, resized and removed against the base. It was run on three bases: that of commit
+added, moved, resized and removed against the base. It was run on four bases: that of commit
 af95d31, that of the clock-tree change of commit 144ea69 before its shift-mode constraint
-(the first layout below), and that of commit 144ea69 (the second), each time followed by a
+(the first layout below), that of commit 144ea69 (the second), and that of commit 068e913,
+which is the same base rebuilt, with the scripts of commit dc7eaed (the third, with the
+spacing pass), each time followed by a
 partial sign-off
-(``--only frozen,placement,slack,electrical``, and ``clocks`` in the last run). No whole
+(``--only frozen,placement,slack,electrical``, and ``clocks`` in the last two runs). No whole
 sign-off of the revision has been run; equivalence, DRC, LVS, the scan shift through the new
 registers, flat timing and the four-state check have not been run on it.
 
@@ -102,3 +104,54 @@ or its guide held to its pin's column.
 
 The two comments in ``eco_io.tcl`` that describe M7's capacity and the global route were
 reworded after this run; the scripts are otherwise those of the run.
+
+Third layout: crossings between two neighbours
+----------------------------------------------
+
+The second layout's last slew was read again in the sign-off's own timer, one corner loaded,
+on the sign-off's SS parasitics, with the driver of the crossing swapped in place:
+
+.. code-block:: text
+
+   link_launch_net_952: 52.3 fF, of which 47.4 fF coupling, 2.89 kohm
+   far end (load_slew58171/A): BUFx12f 348.1 ps, BUFx16f 338.1 ps, BUFx24 329.9 ps
+   neighbours: link_launch_net_955 (one track away on one side) 256.5 ps,
+               link_launch_net_954 (one track away on one side) 256.7 ps,
+               link_launch_net_951 (none within a track) 136.5 ps
+
+The flow's own timer read 209.2 ps for the same net on the same wires (its extraction gives
+the same 52.6 fF), so its repair never saw the miss. A stronger driver doesn't cure it; the
+coupling does. Of the 1,075 crossings, detailed routing had put 13 pairs one track apart over
+the slice (the others at two tracks or more), and only the middle crossing of one group of
+three had such a neighbour on both sides. The crossings are also not on their pins' tracks:
+the router moves them up to 3.3 um from their buffers' x, since the buffers' via stacks
+crowd the strip's rows.
+
+``eco_io.tcl`` now ends its repair rounds with a spacing pass: each crossing with a neighbour
+one track away on both sides over the slice row loses its wire, every other free M7 track
+within 3 um (``ECO_SPACING_WINDOW``) is blocked over the slice row for one routing call, and
+the router takes the crossing on the nearest free track whose neighbours are free too; the
+blockages then go. With the scripts of commit dc7eaed, on the base of commit 068e913 (the base
+of commit 144ea69, rebuilt):
+
+.. code-block:: text
+
+   [INFO FLW-0971] eco_io: 1 crossings with a neighbour one track away on both sides
+   [INFO FLW-0973] eco_io: crossing link_launch_net_952 to the track at x = 857.232 um (pins at 855.887 um)
+   [INFO FLW-0974] eco_io: 0 crossings left with a neighbour one track away on both sides
+   [INFO FLW-0964] eco_io: link crossings' far-end slew 102.8 ps at the median, 165.5 ps at worst (link_launch_net_658), 0 over 320 ps
+   [INFO FLW-0966] eco_io: added or moved                          7.69% (limit 20%)
+
+Its partial sign-off (``--only frozen,placement,slack,electrical,clocks``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.068391 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1888 ns in all
+
+The worst slews are now 279.6 ps at SS (a landing register's data input), 264.8 ps at TT and
+258.6 ps at FF. The setup miss is the base's, unchanged (design review row 25,
+runs/05_closure.rst).

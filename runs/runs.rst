@@ -48,6 +48,26 @@ port margin in the timing top      sign-off     +78.4     0          +4.0     87
 ECO                                                                                            reg_clk port skew
 register clock branches   top      sign-off     +46.5     0          +5.0     86       --    13,650 hold buffers;
                                                                                                DRC not finished
+same layout, rebuilt      top      sign-off     +46.5     0          +5.0     86       0     DRC clean; FAIL levels
+(068e913)                                                                                      (see 05), IR open
+head multiplexer          top      GDS          +55.1     --         +1.8     --       --    NoC in at 625 ps -57.8;
+(row 25, 1)                                                                                    reverted
+head gate split           top      GDS          +57.1     --         +10.1    --       --    NoC in at 625 ps -62.0
+(row 25, 2)
+slice hash after the      top      GDS          +82.0     --         +10.1    --       --    NoC in at 625 ps -20.8
+register (row 25, 3)
+copies of 24, no tree     top      GDS          +53.6     --         +1.4     --       --    NoC in at 625 ps -31.1
+(row 25, 4)
+layout mode at 625 ps     top      GDS          +29.2     --         +10.0    --       --    NoC in +39.8; clock slew
+(row 25, 5)                                                                                    187.8 ps at TT
+compact runs of 16        top      GDS          +12.6     --         -3.9     --       --    NoC in +25.4; clock slew
+(row 25, 6)                                                                                    146.4 ps at TT
+runs within 40 um         top      GDS          -35.2     --         +10.0    --       --    NoC in -20.6; not
+(row 25, 7)                                                                                    committed
+wide runs keep a tree     top      GDS          +18.8     --         +10.1    --       --    NoC in +1.6; clock slew
+(row 25, 8)                                                                                    165.0 ps; not committed
+runs within 50 um         top      GDS          +19.8     --         +10.1    --       --    NoC in +10.9; clock slew
+(row 25, 9)                                                                                    54.0 ps at TT
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks

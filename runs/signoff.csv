@@ -2,19 +2,19 @@ name,figure,value
 jarrah_msc,bench_accepted_per_kcycle,1000
 jarrah_msc,bench_read_hit_cycles,11
 jarrah_msc,bench_writebacks_per_kcycle,1000
-jarrah_msc,cell_area_um2,17175.8
-jarrah_msc,core_area_um2,269120
-jarrah_msc,die_area_um2,460648
+jarrah_msc,cell_area_um2,13661.4
+jarrah_msc,core_area_um2,461384
+jarrah_msc,die_area_um2,464537
 jarrah_msc,excepted_endpoints,296
 jarrah_msc,exceptions,7
-jarrah_msc,hold_slack_ns,0.008827
+jarrah_msc,hold_slack_ns,0.004954
 jarrah_msc,max_delays_ns,1.25
 jarrah_msc,period_ns,1.25
-jarrah_msc,power_mw,789.719
-jarrah_msc,setup_slack_ns,0.057087
+jarrah_msc,power_mw,789.597
+jarrah_msc,setup_slack_ns,0.046504
 jarrah_msc,synth_cells,40864
-jarrah_msc,timed_endpoints,97255
-jarrah_msc,wire_length_um,3.12155e+06
+jarrah_msc,timed_endpoints,97344
+jarrah_msc,wire_length_um,3.1393e+06
 msc_slice,bench_accepted_per_kcycle,1000
 msc_slice,bench_read_hit_cycles,11
 msc_slice,bench_writebacks_per_kcycle,1000

@@ -8,52 +8,54 @@ ASAP7 at 800 MHz as two hardened levels: `msc_slice` (placed eight times) and th
 
 ![The top after routing: eight slices in two rows across the spine](doc/images/jarrah_msc_routed.png)
 
-The figures below come from the tree of commit `144ea69`, which `make finish-slice
-views-slice finish-top` laid out on four threads, from the slice's whole sign-off on its
-layout (`signoff run ... --record`, runs/signoff.csv) and from the top's sign-off runs below
-(runs/runs.rst; the top's rows in runs/signoff.csv are still those of an earlier layout,
-since no whole run of this one finished). The slice is
-**signed off** (`SIGNOFF PASS`). The top is **not**. Two whole sign-offs of its layout were
-run and neither finished: the first passed every check up to DRC, read the IR drop as the two
-`tool:` rows (the project's own check standing in, below), and was stopped by the machine's
-out-of-memory handler in its DRC step; the second passed every check that finished, DRC was
-still running when the session ended, and its power and IR checks ran while the slice's
-sign-off folder held a partial run, so they counted none of the slices' current and their
-pass stands for nothing (runs/05_closure.rst). The I/O ECO revision is **not** signed off: its patch,
-constraints, sign-off configuration and layout stage exist, and its layout misses the
-625 ps NoC input budget.
+The figures below come from the layouts of commit `068e913`, which rebuilt those of commit
+`144ea69` (`make finish-slice views-slice finish-top` on four threads; the final netlists are
+byte-identical to the hand-off manifest's of `144ea69`), and from the whole sign-off of each
+level on them (`signoff run ... --record`, runs/signoff.csv), each run alone on the machine.
+The slice is **signed off** (`SIGNOFF PASS`). The top is **not**: its whole run passed every
+check, DRC on its 947 windows included (0 markers beyond a stock block's), except the IR drop,
+whose two `tool:` rows stand open with the project's own check passing in their place (below),
+and `levels`, which failed because the RTL of the ingress (commit `cc65d43`, below) landed in
+the checkout while the run was going, so that the slice's sign-off no longer matched the tree;
+`--only levels` on a clean checkout of `068e913` passes. The commits after `068e913` change the
+top's base for the I/O ECO's NoC budget (design review row 25, runs/05_closure.rst): its
+layout was rebuilt and timed by the flow and `make report-eco-budgets`, and has had no
+sign-off; `make signoff` at HEAD builds that base. The I/O ECO revision is **not** signed off
+(runs/06_io_eco.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +87.3 ps, top +46.5 ps | whole sign-offs (top: the second, below) |
-| hold, every mode and corner | slack at least 0 | slice +5.6 ps, top +5.0 ps | whole sign-offs (top: the second, below) |
+| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +87.3 ps, top +46.5 ps | whole sign-offs |
+| hold, every mode and corner | slack at least 0 | slice +5.6 ps, top +5.0 ps (FF) | whole sign-offs |
 | slew, capacitance, fanout | Liberty limits | clean at both levels, every corner | whole sign-offs |
 | read hit, first response beat | at most 12 cycles | 11 | testbench `+test=workload` |
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
 | writeback flits per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
 | static IR drop, slice share | 1.0% | VDD 0.62%, VSS 0.62% | slice whole sign-off |
-| static IR drop, top share | 1.5% | VDD 1.10%, VSS 1.07% at the slice landings, top cells 0.45% and 0.43% (`make check-ir-top`, which stands in for the command's figure); the command reads VDD 3.95%, VSS 3.94% at the one node where it puts each slice's current (`tool:` rows) | own check on the final layout; top whole sign-off |
-| DRC, LVS, equivalence, routing | clean | slice clean (DRC on 93 of 462 windows, as the deck samples); top: LVS, equivalence and routing clean, DRC not finished on this layout | whole sign-offs |
-| line and branch coverage | 90% | 100% of lines and of branches at both levels (two saturation arms excluded with their reason) | coverage, run in CI |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (one more judged equivalent by the command; survivor #106) | whole sign-offs |
-| cells (limit file) | slice 70,000, top 82,000 | 35,205 and 40,872 at synthesis | whole sign-offs |
+| static IR drop, top share | 1.5% | VDD 1.10%, VSS 1.07% at the slice landings, top cells 0.45% and 0.43% (`make check-ir-top`, which stands in for the command's figure); the command reads VDD 3.95%, VSS 3.94% at the one node where it puts each slice's current (`tool:` rows, seen again in signoff 1.6d) | own check on the layouts of `144ea69`; top whole sign-off |
+| DRC | clean | slice: 93 of 462 windows in each of two draws (the run's and `--seed 2`); top: 947 of 4,732 windows, 0 markers beyond a stock block's | whole sign-offs; slice `--only drc --seed 2` |
+| LVS, equivalence, routing | clean | clean at both levels | whole sign-offs |
+| line and branch coverage | 90% | 100% of lines and of branches at both levels (two saturation arms excluded with their reason) | whole sign-offs, and CI |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (survivor #106, judged equivalent) | whole sign-offs |
+| cells (limit file) | slice 70,000, top 82,000 | 35,205 and 40,864 at synthesis | whole sign-offs |
 | die area (goal) | slice 44,700 um2, top 464,600 um2 | 44,640 and 464,537 um2 | whole sign-offs |
 | slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
 | channels between slices | at most 12 um | 10 um | Placement of both levels |
-| SLVT share of cells | at most 35% | slice 0.5%, top 7.1% (1.5% with its slices) | `make check-slvt-*` |
-| slice clock against the top's registers it meets | within 62.5 ps | pass at SS, TT and FF; the AXI port registers within 10.5 ps of their mean at SS (192.3 ps in sign-off before) | `make check-skew-top`, top whole sign-off |
-| flat timing across the hierarchy | slack at least 0 | setup +87.3 ps, hold +5.0 ps between registers, func and shift at SS and FF (port paths are judged by sign-off) | `make check-flat-timing` |
+| SLVT share of cells | at most 35% | slice 0.5%, top 7.1% (1.5% with its slices) | `make check-slvt-*` on the layouts of `144ea69` |
+| slice clock against the top's registers it meets | within 62.5 ps | pass at SS, TT and FF; the AXI port registers within 10.5 ps of their mean at SS | `make check-skew-top` on the layouts of `144ea69`; clocks check of the top whole sign-off |
+| flat timing across the hierarchy | slack at least 0 | setup +87.3 ps, hold +5.0 ps between registers, func and shift at SS and FF (port paths are judged by sign-off) | `make check-flat-timing` on the layouts of `144ea69` |
 | top's hold buffers | (aim about 6,000) | 13,650 of 93,932 standard cells (65,771 of 142,919 in the second pass) | final DEF, runs/runs.rst |
-| NoC port at 625 ps, link at 600 ps, on the base layout | slack at least 0 | setup at SS: NoC inputs -78.5 ps (4 ends), link inputs -39.2 ps (6 ends), outputs +71.1 and +20.2 ps; hold at FF +26.0 ps or more | `make report-eco-budgets` |
-| port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | NoC inputs -68.4 ps at SS (4 ends, review row 25); NoC outputs, link inputs (+103.2 ps) and outputs (+65.5 ps) met; hold +6.1 ps; 7.69% added or moved; one crossing slew over (348.1 ps) | ECO partial sign-off, runs/06_io_eco.rst |
+| NoC port at 625 ps on the base layout (the link is rebuilt by the ECO) | slack at least 0 | `068e913`: NoC inputs -78.5 ps at SS (4 ends), outputs +71.1 ps; HEAD (`08703ae`): +10.9 and +125.6 ps on the flow's extraction, no sign-off | `make report-eco-budgets` |
+| port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | on the base of `068e913` with the scripts of `dc7eaed`: NoC inputs -68.4 ps at SS (4 ends, review row 25, the base's); NoC outputs, link inputs and outputs met; slews clean at every corner (worst 279.6 ps at SS); 7.69% added or moved | ECO partial sign-off, runs/06_io_eco.rst |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models, the full RTL of both levels (frozen;
-doc/plan.rst, RTL freeze), the testbench with its twelve runs, mutants and coverage (both in
-CI), the constraints by mode, both levels routed to GDS on their designed floorplans, a whole
-sign-off of each level in both modes, the project's own checks on the final layouts, and the
-hand-off views (`make handoff`, doc/integration.rst). The closure pass
+doc/plan.rst, RTL freeze; the ingress's slice hash moved after its register since, below),
+the testbench with its twelve runs, mutants and coverage (both in CI), the constraints by
+mode, both levels routed to GDS on their designed floorplans, a whole sign-off of each level
+in both modes (the slice's passes; the top's as above), the project's own checks on the final
+layouts, and the hand-off views (`make handoff`, doc/integration.rst). The closure pass
 (runs/05_closure.rst):
 
 - The NoC crossings: each NoC pin on its own M7 track over slices 1 and 2, its buffers at its
@@ -69,6 +71,7 @@ hand-off views (`make handoff`, doc/integration.rst). The closure pass
 - Hold at the ports: the timing ECO chooses the port budgets' reference register again on its
   extracted wires and keeps 20 ps of hold margin at the ports, where sign-off had read
   -1.5 ps on a NoC input.
+- The top's DRC: the whole run's deck finished on all 947 sampled windows, clean.
 - The top's IR drop: `make check-ir-top` solves the top's grid flat with the slices' grids and
   loads beneath it and stands in for the command's figure. It needs the chip's M8 feed points
   every 15 um (the integration notes).
@@ -78,6 +81,9 @@ hand-off views (`make handoff`, doc/integration.rst). The closure pass
   equivalent (an induction proof: both inputs are taken only with the buffer empty).
 - The south strip of 4.32 um for the link's port buffers in the ECO revision, and the locked
   limits' cell counts and die-area goals, which both levels meet.
+- The I/O ECO's last link crossing slew: a crossing with a neighbour one track away on each
+  side is routed again on a free track (runs/06_io_eco.rst); the ECO's electrical check
+  passes at every corner.
 
 The outlines (doc/plan.rst, RTL freeze):
 
@@ -88,15 +94,22 @@ The outlines (doc/plan.rst, RTL freeze):
 
 Open (with its figure in `signoff/pending` where the sign-off command judges it):
 
-- The top's whole sign-off: no whole run of the final layout has finished (above). Every
-  check passed in one run or the other except DRC, which has not finished on this layout,
-  and the IR drop's `tool:` rows. Next: the slice's whole sign-off and then the top's, each
-  alone on the machine.
+- The top's sign-off: the whole run of the layouts of `068e913` failed `levels` (above) and
+  holds the IR drop's `tool:` rows open; every other check passed. HEAD's base (below) has had
+  no sign-off. Next: `make signoff` from a clean checkout, which rebuilds and signs off both
+  levels and the ECO revision; the top's DRC alone took 2 h 20 min of its run at 11 jobs.
 - Top, IR drop (`tool:` rows): the command puts each slice's whole current (about 150 mA) on
   one node at the slice's middle and reads VDD 3.95% (24.9 mV) and VSS 3.94% (24.8 mV) there,
   which counts the slice's own M6 spreading that the slice's run holds to 0.62%. The top's own
   cells read at most 0.50% (VDD) and 0.53% (VSS) in the same run. `make check-ir-top` stands
   in (above).
+- The base's NoC port at the ECO's 625 ps (design review row 25): HEAD splits the response
+  node's head clock gate into copies that each drive a run of at most 16 registers within
+  50 um, hashes the ingress's slice from the registered address, and times the NoC port at
+  625 ps in the constraints' layout mode. Its rebuilt layout reads, on the flow's extraction,
+  NoC inputs +10.9 ps and outputs +125.6 ps at SS at 625 ps (`068e913`: -78.5 ps) and the head
+  registers' clock slew at most 54.0 ps at TT (limit 60); it has had no sign-off, and the
+  ECO's layout has not been run on it. Nine layouts were tried on the way (runs/05_closure.rst).
 - The top's hold buffers: 13,650, against an aim of about 6,000; the floor was not derived.
   Most serve links inside a unit and between neighbouring units behind different gates, and
   scan links between them (design review rows 20 and 22, open).
@@ -106,27 +119,23 @@ Open (with its figure in `signoff/pending` where the sign-off command judges it)
   by location, not by clock leaf.
 - Mutant survivors within the bars: the slice's #107 (the dirty-row table's reset stuck at 1,
   out of the interface's reset rule) and the top's #106 (equivalent).
-- The base's NoC inputs at the ECO's 625 ps: `make report-eco-budgets` reads -78.5 ps at SS
-  on 4 ends, `noc_rsp_ready` into the enable of the response node's head clock gate, whose
-  clock arrives early; the fix is in the RTL (design review row 25: the gate enabled without
-  the ready, and a hold multiplexer on the head's data) and needs the base rebuilt and
-  signed off again. The link inputs read -39.2 ps at 600 ps on 6 ends on the base and meet
-  it after the ECO, behind their landing registers.
 - The I/O ECO revision: the RTL and testbench patch (`eco/`, a landing register on every link
   input, the link's valid, write and credit outputs straight from flops), its constraints
   (`constraints/jarrah_msc_eco.sdc`, 625 and 600 ps), its sign-off configuration
   (`signoff/jarrah_msc_eco.toml`) and its layout stage (`make finish-top-eco`, 7.69% of the
   top's instances added or moved, clock tree and slices unchanged) exist, and the testbench
-  passes on the patched copy (`make ci-eco`). Its partial sign-off passes frozen, placement
-  and clocks, and fails on the NoC inputs of row 25 and on one link crossing's slew (348.1 ps
-  against 320; runs/06_io_eco.rst). Not run on it: equivalence, DRC, LVS, scan shift, flat
-  timing, four-state, a whole sign-off. Review rows 24, 26 and 28 (the link's wires west of the
-  spine's cut, the link outputs, the receive-credit loop) stay open until a whole sign-off
-  of the revision; the link outputs already meet 600 ps in its layout.
-- Release 1.0 and the second draw of the deck (`--seed`) wait for the ECO revision.
+  passes on the patched copy (`make ci-eco`). On the base of `068e913` its partial sign-off
+  passes frozen, placement and electrical and fails only on the base's NoC inputs of row 25
+  (-68.4 ps; runs/06_io_eco.rst). Not run on it: equivalence, DRC, LVS, scan shift, flat
+  timing, four-state, a whole sign-off, and any run on HEAD's base. Review rows 24, 26 and 28
+  (the link's wires west of the spine's cut, the link outputs, the receive-credit loop) stay
+  open until a whole sign-off of the revision.
+- Release 1.0 waits for the ECO revision. The slice's second draw of the deck (`--seed 2`)
+  passed; the top's second draw has not been run.
 
 Own checks (`scripts/checks.mk`, run by `make signoff`, each seen to fail once on a bad input)
-on the final layouts of commit `144ea69`:
+on the final layouts of commit `144ea69`, whose netlists those of `068e913` repeat byte for
+byte:
 
 | check | make target | result |
 |---|---|---|
