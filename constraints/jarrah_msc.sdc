@@ -68,15 +68,9 @@ if {$mode eq "shift"} {
 } else {
   # Budgets outside the block
   # The I/O ECO revision (constraints/jarrah_msc_eco.sdc) sets port_revision to eco.
-  # The base's layout meets the NoC port at the ECO's budget already, since the ECO keeps the
-  # NoC pins and the base's cells on those paths (design review row 25); its link paths are
-  # built anew by the ECO.
   if {[info exists ::port_revision] && $::port_revision eq "eco"} {
     set noc_budget 625
     set link_budget 600
-  } elseif {$mode eq "layout"} {
-    set noc_budget 625
-    set link_budget 450
   } else {
     set noc_budget 500
     set link_budget 450

@@ -3,8 +3,6 @@
 // that is free, else into the one-entry skid buffer, and ready falls while the skid buffer is
 // full. The slice is hashed from the address on the way in, and the request leaves the ingress
 // register only while its slice has a request credit (4 after reset, one back per req_credit).
-// The slice is hashed from the registered address, so that every NoC input reaches a register
-// through at most one multiplexer.
 module msc_noc_ingress (
   input            clk,
   input            rst_n,
@@ -36,13 +34,15 @@ module msc_noc_ingress (
   endfunction
 
   wire [558:0] port_request = {noc_req_write, noc_req_addr, noc_req_id, noc_req_data};
+  wire [2:0]   port_slice = slice_hash(noc_req_addr);
 
   reg          ready;
   reg          skid_valid;
+  reg [2:0]    skid_slice;
   reg [558:0]  skid_request;
   reg          ingress_valid;
+  reg [2:0]    ingress_slice;
   reg [558:0]  ingress_request;
-  wire [2:0]   ingress_slice = slice_hash(ingress_request[557:524]);
   reg [2:0]    credit [0:7];
 
   integer k;
@@ -99,6 +99,7 @@ module msc_noc_ingress (
   );
 
   always @(posedge skid_clock) begin
+    skid_slice <= port_slice;
     skid_request <= port_request;
   end
 
@@ -113,6 +114,7 @@ module msc_noc_ingress (
   );
 
   always @(posedge ingress_clock) begin
+    ingress_slice <= skid_valid ? skid_slice : port_slice;
     ingress_request <= skid_valid ? skid_request : port_request;
   end
 

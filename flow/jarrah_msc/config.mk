@@ -107,13 +107,6 @@ export CTS_DELAY_BUFFER        = BUFx2_ASAP7_75t_R
 # The register clock's gate has its handshake registers on its own leaves and the read data
 # behind a second gate 200 um away; its branches are balanced in delay buffers.
 export CTS_BRANCH_CLOCKS       = reg_clk
-# The response node's head gate takes its enable from the NoC port's ready, 625 ps into the
-# cycle at the I/O ECO's budget. Its copies each drive a run of at most 16 registers within
-# 50 um directly, so that the gate's clock comes late (design review row 25).
-export CTS_SPLIT_GATES         = u_rsp_final.u_head_clock_gate.u_icg
-export CTS_SPLIT_SIZE          = 16
-export CTS_SPLIT_SPAN          = 50
-export CTS_SPLIT_CELL          = ICGx5_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_columns.tcl
 export LAYOUT_SDC_FILE        = $(SDC_FILE)

@@ -119,34 +119,8 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Runs of at most size registers and span um on either side: the set is halved across its
-# longer side, at its median, until each part is small enough, so that a register placed away
-# from the others gets a copy of its own rather than a long wire.
-proc split_runs {iterms size span} {
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $iterms] <= 1 ||
-      ([llength $iterms] <= $size && max($width, $height) <= $span * $dbu)} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index 0 [lmap iterm $iterms {
-    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
-  }]]
-  # The halves keep whole multiples of size where they can, so that few runs are short.
-  set count [expr {max(2, int(ceil(double([llength $iterms]) / $size)))}]
-  set first [expr {($count / 2) * [llength $iterms] / $count}]
-  set low [lmap entry [lrange $sorted 0 [expr {$first - 1}]] { lindex $entry 1 }]
-  set high [lmap entry [lrange $sorted $first end] { lindex $entry 1 }]
-  return [concat [split_runs $low $size $span] [split_runs $high $size $span]]
-}
-
 # Group drivers of each column: a gate's registers in other columns move to a copy of it there.
 set copies 0
-set ::cts_split_gates {}
 for {set column 0} {$column < $column_count} {incr column} {
   set drivers($column) {}
 }
@@ -171,77 +145,23 @@ foreach gate $gates {
   lappend drivers($home) $gate
   if {![dict size $by_column]} continue
 
-  # A gate named in CTS_SPLIT_GATES drives at most CTS_SPLIT_SIZE registers: each column's share
-  # is cut into runs no wider than CTS_SPLIT_SPAN um (split_runs), each behind a copy of its
-  # own, of the cell CTS_SPLIT_CELL, which drives its run with no tree below it. The copies then
-  # sit among their registers, and the balancing puts the delay ahead of them, so that their
-  # clock, against which their enable is timed, comes late.
-  set split 0
-  foreach pattern [expr {[info exists ::env(CTS_SPLIT_GATES)] ? $::env(CTS_SPLIT_GATES) : ""}] {
-    if {[string match $pattern [$gate getName]]} {
-      set split 1
-    }
-  }
-  if {$split} {
-    lappend ::cts_split_gates $gate
-    if {$::env(CTS_SPLIT_CELL) ne ""} {
-      set master [[ord::get_db] findMaster $::env(CTS_SPLIT_CELL)]
-      if {$master eq "NULL"} {
-        error "cts_columns_pre: no cell $::env(CTS_SPLIT_CELL)"
-      }
-      $gate swapMaster $master
-    }
-  }
-  set groups {}
-  dict for {column iterms} $by_column {
-    if {!$split} {
-      lappend groups [list $column $iterms]
-      continue
-    }
-    foreach run [split_runs $iterms $::env(CTS_SPLIT_SIZE) $::env(CTS_SPLIT_SPAN)] {
-      lappend groups [list $column $run]
-    }
-  }
-
-  # The gate itself moves to the middle of the first group of its own column.
-  set own -1
-  for {set g 0} {$g < [llength $groups]} {incr g} {
-    if {[lindex $groups $g 0] == $home} {
-      set own $g
-      break
-    }
-  }
+  # The gate itself moves to the middle of its own column's registers.
   set xs {}
   set ys {}
-  foreach iterm [lindex $groups $own 1] {
+  foreach iterm [dict get $by_column $home] {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
   $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set seen [dict create]
-  for {set g 0} {$g < [llength $groups]} {incr g} {
-    lassign [lindex $groups $g] column iterms
-    if {$g == $own} {
-      # The gate's own registers that another group takes move below.
-      continue
-    }
-    set suffix _column$column
-    if {[dict exists $seen $column] || $column == $home} {
-      dict incr seen $column
-      set suffix ${suffix}_[dict get $seen $column]
-    } else {
-      dict set seen $column 0
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
-    if {$split} {
-      lappend ::cts_split_gates $copy
-    }
+  dict for {column iterms} $by_column {
+    if {$column == $home} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column$column]
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block [$gated getName]$suffix]
+    set net [odb::dbNet_create $block [$gated getName]_column$column]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     set xs {}
@@ -321,10 +241,7 @@ foreach entry $::cts_column_nodes {
   foreach driver $drivers($column) {
     if {[string match ICG* [[$driver getMaster] getName]]} {
       [$driver findITerm CLK] connect $net
-      # A split gate drives its run of registers itself, with no tree below it.
-      if {[lsearch -exact $::cts_split_gates $driver] < 0} {
-        lappend clock_nets [[[$driver findITerm GCLK] getNet] getName]
-      }
+      lappend clock_nets [[[$driver findITerm GCLK] getNet] getName]
     } else {
       lappend clock_nets [[[$driver findITerm Y] getNet] getName]
     }
@@ -336,8 +253,7 @@ foreach entry $::cts_column_nodes {
 # Gates behind other gates keep their place and get a tree of their own.
 set nested 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0 ||
-      [lsearch -exact $::cts_split_gates $inst] >= 0} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL" && [lsearch -exact $clock_nets [$gated getName]] < 0} {
     lappend clock_nets [$gated getName]
