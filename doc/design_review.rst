@@ -217,10 +217,11 @@ and timed on the base layout's sign-off extraction.
        tree below them, so that their clock comes late; the slice hash is taken from the
        registered address, so that every NoC input meets a register through at most one
        multiplexer; and the base's layout mode times the NoC port at 625 ps. The rebuilt
-       base reads +10.9 ps at 625 ps on the flow's extraction, with the head registers'
-       clock slew at most 54.0 ps at TT (runs/05_closure.rst); no extra ingress register.
-       Open until the sign-offs of the base and the ECO: the ECO's layout of the old base
-       reads -68.4 ps.
+       base of commit 08703ae read +10.9 ps at 625 ps on the flow's extraction, with the
+       head registers' clock slew at most 54.0 ps at TT (runs/05_closure.rst); no extra
+       ingress register. The ECO's routing failed on that base in the spine at x = 620 to
+       660 um, so the changes were reverted (commit 8abeaca). Open: the ECO's layout of the
+       base at HEAD reads -68.4 ps.
      - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
        above 0 at SS)
    * - 26

@@ -8,10 +8,8 @@ interface. The block comes in two revisions with the same ports and the same die
 with the controller link on the east edge, and the I/O ECO revision, with the link on the
 south edge and tighter port budgets. The chip floorplan decides which one it takes.
 
-The figures and views below are those of the base laid out from the tree of commit 144ea69
-(rebuilt unchanged by commit 068e913). Commit 08703ae changes the base's clock tree below the
-response node's head gate and its ingress logic (design review row 25); its insertion delays,
-views and drop have not been measured again.
+The figures and views below are those of the base laid out from the tree of commit 144ea69,
+which commit 068e913 rebuilt unchanged and whose layout HEAD's base still is.
 
 Outline and pins
 ----------------

@@ -396,6 +396,8 @@ base                                068e913 -78.5 ps   +71.1 ps   4 head gates  
 9 6, runs no wider than 50 um       08703ae +10.9 ps   +125.6 ps  none              +19.8 / +10.1
 =================================== ======= ========== ========== ================= ==============
 
+Commit 8abeaca reverted attempts 2 to 9 (below).
+
 1. The head register took ``noc_rsp_ready`` on its data inputs through a multiplexer, and its
    gate opened without it. The miss moved from the gate's enable to the head's 525 data
    inputs: the port's hold at FF against the head's late clock put five hold buffers
@@ -437,8 +439,20 @@ base                                068e913 -78.5 ps   +71.1 ps   4 head gates  
    (-128.8 ps at the entry gates, -10.7 ps on an output); the ECO rebuilds those paths behind
    its landing registers and launch buffers.
 
-The base at commit 08703ae has had no sign-off: its clock slew has 6 ps of margin on the
-flow's extraction, and its NoC inputs 10.9 ps; the ECO's layout on it has not been run.
+The ECO's layout stage (``make finish-top-eco``, commit 271af88) was then run on the base of
+commit 08703ae and stopped in its first routing of the link edits:
+
+.. code-block:: text
+
+   [ERROR FLW-0969] eco_io: 2779 routing violations left after 4 routes of round 0
+
+2,658 of them lie in the spine at x = 620 to 660 um, y = 240 to 280 um (of all, 1,104 are
+end-of-line keep-outs, 653 shorts and 496 end-of-line spacings, mostly on M2 to M6), where
+review row 24 had placed the link's crossing of the cut between columns 2 and 3; on the base
+of commit 068e913 the same stage routes clean. The base's changes (commits 8a14366 to 08703ae) were therefore reverted by
+commit 8abeaca, so that the tree stays that of the signed-off layouts. The next layout takes
+them again with that part of the spine cleared for the link: the base's own cells there, and
+the 75 gate copies' enable tree, which spreads along the spine, are the first to look at.
 
 Whole sign-offs of the layouts of commit 068e913
 ------------------------------------------------

@@ -68,6 +68,8 @@ wide runs keep a tree     top      GDS          +18.8     --         +10.1    --
 (row 25, 8)                                                                                    165.0 ps; not committed
 runs within 50 um         top      GDS          +19.8     --         +10.1    --       --    NoC in +10.9; clock slew
 (row 25, 9)                                                                                    54.0 ps at TT
+ECO on runs within 50 um  top ECO  detailed     --        --         --       --       2,779 stopped; base changes
+                                   route                                                       reverted (8abeaca)
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks

@@ -12,15 +12,15 @@ The figures below come from the layouts of commit `068e913`, which rebuilt those
 `144ea69` (`make finish-slice views-slice finish-top` on four threads; the final netlists are
 byte-identical to the hand-off manifest's of `144ea69`), and from the whole sign-off of each
 level on them (`signoff run ... --record`, runs/signoff.csv), each run alone on the machine.
-The slice is **signed off** (`SIGNOFF PASS`). The top is **not**: its whole run passed every
-check, DRC on its 947 windows included (0 markers beyond a stock block's), except the IR drop,
-whose two `tool:` rows stand open with the project's own check passing in their place (below),
-and `levels`, which failed because the RTL of the ingress (commit `cc65d43`, below) landed in
-the checkout while the run was going, so that the slice's sign-off no longer matched the tree;
-`--only levels` on a clean checkout of `068e913` passes. The commits after `068e913` change the
-top's base for the I/O ECO's NoC budget (design review row 25, runs/05_closure.rst): its
-layout was rebuilt and timed by the flow and `make report-eco-budgets`, and has had no
-sign-off; `make signoff` at HEAD builds that base. The I/O ECO revision is **not** signed off
+HEAD's base is that layout: the changes for the I/O ECO's NoC budget that followed (commits
+`8a14366` to `08703ae`, design review row 25) met 625 ps on the base but stopped the ECO's
+routing, and commit `8abeaca` reverted them (runs/05_closure.rst). The slice is **signed off**
+(`SIGNOFF PASS`). The top is **not**: its whole run passed every check, DRC on its 947
+windows included (0 markers beyond a stock block's), except the IR drop, whose two `tool:`
+rows stand open with the project's own check passing in their place (below), and `levels`,
+which failed because commit `cc65d43` changed the ingress's RTL in the checkout while the run
+was going, so that the slice's sign-off no longer matched the tree; `--only levels` passes on a
+clean checkout of `068e913` and at HEAD. The I/O ECO revision is **not** signed off
 (runs/06_io_eco.rst).
 
 | target | limit | measured | run |
@@ -45,13 +45,13 @@ sign-off; `make signoff` at HEAD builds that base. The I/O ECO revision is **not
 | slice clock against the top's registers it meets | within 62.5 ps | pass at SS, TT and FF; the AXI port registers within 10.5 ps of their mean at SS | `make check-skew-top` on the layouts of `144ea69`; clocks check of the top whole sign-off |
 | flat timing across the hierarchy | slack at least 0 | setup +87.3 ps, hold +5.0 ps between registers, func and shift at SS and FF (port paths are judged by sign-off) | `make check-flat-timing` on the layouts of `144ea69` |
 | top's hold buffers | (aim about 6,000) | 13,650 of 93,932 standard cells (65,771 of 142,919 in the second pass) | final DEF, runs/runs.rst |
-| NoC port at 625 ps on the base layout (the link is rebuilt by the ECO) | slack at least 0 | `068e913`: NoC inputs -78.5 ps at SS (4 ends), outputs +71.1 ps; HEAD (`08703ae`): +10.9 and +125.6 ps on the flow's extraction, no sign-off | `make report-eco-budgets` |
+| NoC port at 625 ps on the base layout (the link is rebuilt by the ECO) | slack at least 0 | HEAD (`068e913`'s layout): NoC inputs -78.5 ps at SS (4 ends), outputs +71.1 ps; commit `08703ae` (reverted): +10.9 and +125.6 ps on the flow's extraction | `make report-eco-budgets` |
 | port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | on the base of `068e913` with the scripts of `dc7eaed`: NoC inputs -68.4 ps at SS (4 ends, review row 25, the base's); NoC outputs, link inputs and outputs met; slews clean at every corner (worst 279.6 ps at SS); 7.69% added or moved | ECO partial sign-off, runs/06_io_eco.rst |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models, the full RTL of both levels (frozen;
-doc/plan.rst, RTL freeze; the ingress's slice hash moved after its register since, below),
+doc/plan.rst, RTL freeze),
 the testbench with its twelve runs, mutants and coverage (both in CI), the constraints by
 mode, both levels routed to GDS on their designed floorplans, a whole sign-off of each level
 in both modes (the slice's passes; the top's as above), the project's own checks on the final
@@ -95,21 +95,23 @@ The outlines (doc/plan.rst, RTL freeze):
 Open (with its figure in `signoff/pending` where the sign-off command judges it):
 
 - The top's sign-off: the whole run of the layouts of `068e913` failed `levels` (above) and
-  holds the IR drop's `tool:` rows open; every other check passed. HEAD's base (below) has had
-  no sign-off. Next: `make signoff` from a clean checkout, which rebuilds and signs off both
-  levels and the ECO revision; the top's DRC alone took 2 h 20 min of its run at 11 jobs.
+  holds the IR drop's `tool:` rows open; every other check passed. Next: `make signoff` from a
+  clean checkout, which rebuilds and signs off both levels and the ECO revision; the top's
+  DRC alone took 2 h 20 min of its run at 11 jobs.
 - Top, IR drop (`tool:` rows): the command puts each slice's whole current (about 150 mA) on
   one node at the slice's middle and reads VDD 3.95% (24.9 mV) and VSS 3.94% (24.8 mV) there,
   which counts the slice's own M6 spreading that the slice's run holds to 0.62%. The top's own
   cells read at most 0.50% (VDD) and 0.53% (VSS) in the same run. `make check-ir-top` stands
   in (above).
-- The base's NoC port at the ECO's 625 ps (design review row 25): HEAD splits the response
-  node's head clock gate into copies that each drive a run of at most 16 registers within
-  50 um, hashes the ingress's slice from the registered address, and times the NoC port at
-  625 ps in the constraints' layout mode. Its rebuilt layout reads, on the flow's extraction,
-  NoC inputs +10.9 ps and outputs +125.6 ps at SS at 625 ps (`068e913`: -78.5 ps) and the head
-  registers' clock slew at most 54.0 ps at TT (limit 60); it has had no sign-off, and the
-  ECO's layout has not been run on it. Nine layouts were tried on the way (runs/05_closure.rst).
+- The base's NoC port at the ECO's 625 ps (design review row 25): HEAD's base reads -78.5 ps
+  at SS on the head gate's enable. Commit `08703ae` closed it on the base (+10.9 ps on the
+  flow's extraction, head registers' clock slew at most 54.0 ps at TT against 60): the head
+  gate split into copies that each drive a run of at most 16 registers within 50 um, the
+  ingress's slice hashed from the registered address, and the NoC port timed at 625 ps in
+  the constraints' layout mode. The ECO's layout stage on that base stopped with 2,779
+  routing violations in the spine at x = 620 to 660 um, so the changes were reverted; nine
+  layouts were tried (runs/05_closure.rst). Next: the same changes with the spine east of
+  x = 600 um cleared for the link's crossing of the cut (review row 24).
 - The top's hold buffers: 13,650, against an aim of about 6,000; the floor was not derived.
   Most serve links inside a unit and between neighbouring units behind different gates, and
   scan links between them (design review rows 20 and 22, open).
@@ -127,7 +129,7 @@ Open (with its figure in `signoff/pending` where the sign-off command judges it)
   passes on the patched copy (`make ci-eco`). On the base of `068e913` its partial sign-off
   passes frozen, placement and electrical and fails only on the base's NoC inputs of row 25
   (-68.4 ps; runs/06_io_eco.rst). Not run on it: equivalence, DRC, LVS, scan shift, flat
-  timing, four-state, a whole sign-off, and any run on HEAD's base. Review rows 24, 26 and 28
+  timing, four-state and a whole sign-off. Review rows 24, 26 and 28
   (the link's wires west of the spine's cut, the link outputs, the receive-credit loop) stay
   open until a whole sign-off of the revision.
 - Release 1.0 waits for the ECO revision. The slice's second draw of the deck (`--seed 2`)
