@@ -13,8 +13,8 @@ which is the same base rebuilt, with the scripts of commit dc7eaed (the third, w
 spacing pass), each time followed by a
 partial sign-off
 (``--only frozen,placement,slack,electrical``, and ``clocks`` in the last two runs). No whole
-sign-off of the revision has been run; equivalence, DRC, LVS, the scan shift through the new
-registers, flat timing and the four-state check have not been run on it.
+sign-off of the revision has been run, nor its DRC; equivalence, LVS, the scan shift through
+the new registers, flat timing and the four-state check ran on the third layout only.
 
 First layout
 ------------
@@ -151,7 +151,33 @@ Its partial sign-off (``--only frozen,placement,slack,electrical,clocks``):
    PASS  electrical   13 of 13 items passed
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.068391 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1888 ns in all
+   PASS  clocks       13 of 13 items passed
 
 The worst slews are now 279.6 ps at SS (a landing register's data input), 264.8 ps at TT and
 258.6 ps at FF. The setup miss is the base's, unchanged (design review row 25,
 runs/05_closure.rst).
+
+On the same layout, with the project's checks pointed at the ECO's netlist, chains and the
+sign-off's extraction of it (``CHECK_TOP_NETLIST``, ``CHECK_TOP_CHAINS``,
+``CHECK_TOP_PARASITICS``), and the command's equivalence and LVS alone
+(``--only equiv,lvs``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   scan_shift: PASS, 32 chains, longest 1179 flops, 6088 clock cycles
+   four_state: PASS, jarrah_msc, 113 cycles checked
+   flat_timing: func SS setup: worst 87.3 ps between registers, 104.5 ps at the ports
+   flat_timing: func SS hold: worst 29.0 ps between registers, -23.6 ps at the ports
+   flat_timing: func FF hold: worst 5.6 ps between registers, 9.5 ps at the ports
+   flat_timing: shift SS hold: worst 29.0 ps between registers, -23.6 ps at the ports
+   flat_timing: shift FF hold: worst 5.6 ps between registers, 7.5 ps at the ports
+   flat_timing: PASS (func and shift, SS and FF)
+
+Equivalence holds between the ECO's netlist and the patched RTL, and the scan shift passes
+through the top's 16 chains, which hold the 520 landing registers, and ``u_slice0``'s. The
+four-state check ran on the patched RTL (``RTL_FILES`` of ``build/eco/src``). Flat timing
+used the base's constraints, since it judges the paths between registers; the ports are
+judged by sign-off's slack check above, which passed hold at every corner. Not run on the
+revision: DRC, a whole sign-off, and any layout on another base.

@@ -46,7 +46,8 @@ clean checkout of `068e913` and at HEAD. The I/O ECO revision is **not** signed 
 | flat timing across the hierarchy | slack at least 0 | setup +87.3 ps, hold +5.0 ps between registers, func and shift at SS and FF (port paths are judged by sign-off) | `make check-flat-timing` on the layouts of `144ea69` |
 | top's hold buffers | (aim about 6,000) | 13,650 of 93,932 standard cells (65,771 of 142,919 in the second pass) | final DEF, runs/runs.rst |
 | NoC port at 625 ps on the base layout (the link is rebuilt by the ECO) | slack at least 0 | HEAD (`068e913`'s layout): NoC inputs -78.5 ps at SS (4 ends), outputs +71.1 ps; commit `08703ae` (reverted): +10.9 and +125.6 ps on the flow's extraction | `make report-eco-budgets` |
-| port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | on the base of `068e913` with the scripts of `dc7eaed`: NoC inputs -68.4 ps at SS (4 ends, review row 25, the base's); NoC outputs, link inputs and outputs met; slews clean at every corner (worst 279.6 ps at SS); 7.69% added or moved | ECO partial sign-off, runs/06_io_eco.rst |
+| port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | on the base of `068e913` with the scripts of `dc7eaed`: NoC inputs -68.4 ps at SS (4 ends, review row 25, the base's); NoC outputs, link inputs and outputs met; hold met; slews clean at every corner (worst 279.6 ps at SS); 7.69% added or moved | ECO partial sign-off, runs/06_io_eco.rst |
+| ECO revision: equivalence, LVS, scan shift, four-state, flat timing | pass | all pass on the ECO's layout of `068e913`'s base; DRC and a whole sign-off not run | `--only equiv,lvs`; own checks on the ECO's netlist |
 
 ## Status
 
@@ -127,9 +128,11 @@ Open (with its figure in `signoff/pending` where the sign-off command judges it)
   (`signoff/jarrah_msc_eco.toml`) and its layout stage (`make finish-top-eco`, 7.69% of the
   top's instances added or moved, clock tree and slices unchanged) exist, and the testbench
   passes on the patched copy (`make ci-eco`). On the base of `068e913` its partial sign-off
-  passes frozen, placement and electrical and fails only on the base's NoC inputs of row 25
-  (-68.4 ps; runs/06_io_eco.rst). Not run on it: equivalence, DRC, LVS, scan shift, flat
-  timing, four-state and a whole sign-off. Review rows 24, 26 and 28
+  passes frozen, placement, electrical and clocks and fails only on the base's NoC inputs of
+  row 25 (-68.4 ps); equivalence to the patched RTL, LVS, the scan shift through the chains
+  that hold the landing registers, the four-state check on the patched RTL and flat timing
+  (func and shift, SS and FF, +5.6 ps of hold between registers) pass (runs/06_io_eco.rst).
+  Not run on it: DRC and a whole sign-off. Review rows 24, 26 and 28
   (the link's wires west of the spine's cut, the link outputs, the receive-credit loop) stay
   open until a whole sign-off of the revision.
 - Release 1.0 waits for the ECO revision. The slice's second draw of the deck (`--seed 2`)
@@ -159,8 +162,8 @@ GDS, and `make signoff` rebuilds both levels and runs a whole sign-off of each, 
 checks. `runs/signoff.csv` is written by the sign-off command (`signoff run ... --record`),
 which compares each later run's main figures with it. `make model`
 runs the protocol models (it needs Debian's `rumur`). `make ci-eco` applies the I/O ECO
-revision's patch to a copy and runs the testbench on it. CI took 29 minutes on a clean clone
-of commit `ea97519`, with four sign-off jobs beside other runs.
+revision's patch to a copy and runs the testbench on it. CI took 28 minutes on a clean clone
+of commit `cc05335`, with four sign-off jobs beside other runs.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
