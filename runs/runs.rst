@@ -89,23 +89,28 @@ views-slice place-top``, and the later ones with ``make finish-slice views-slice
 all on four threads. The second pass was run from the trees of the commits that the README
 names, with ``make finish-slice views-slice finish-top``.
 
-Standard cells of the final layouts by kind, counted by instance name and cell in each level's
-final DEF (``hold*``; ``rebuffer*``, ``load_slew*``, ``split*``, ``wire*``, ``remap*``;
-``clkbuf*`` and the clock-gate cells; ``input*``, ``output*``, ``port_buffer*`` and the
-crossing buffers; fill, decap and tap cells left out), from the runs ``middle macros aligned``
-(slice) and ``port margin in timing ECO`` (top), with the top of the second pass for
-comparison:
+Standard cells of the final layouts by kind, written by ``make report-cell-kinds``
+(``scripts/cell_kinds.py``, which sorts each instance of a level's final DEF by its name and
+cell: ``hold*``; ``rebuffer*``, ``load_slew*``, ``split*``, ``wire*``, ``remap*``,
+``max_length*``, ``max_cap*``; ``clkbuf*`` and the clock-gate cells; ``input*``, ``output*``,
+``port_buffer*`` and the NoC's and the link's crossing buffers; fill, decap and tap cells and
+the macros left out). The slice and the base top are the layouts of commit ``068e913``
+(runs ``middle macros aligned`` and ``same layout, rebuilt``), the ECO revision is the ECO
+stage of commit ``dc7eaed`` on that base (runs/06_io_eco.rst); the second pass's top is given
+for comparison:
 
-===================== ================ ================ =================
-kind                  slice            top              top, second pass
-===================== ================ ================ =================
-logic                 34,745           40,834           --
-hold buffers          19,177           13,051           65,771
-other repair buffers  5,331            35,586           --
-clock cells           1,516            1,581            --
-port buffers          1,656            2,046            --
-all                   62,425           93,098           142,919
-===================== ================ ================ =================
+===================== ================ ================ ================ =================
+kind                  slice            top              top, ECO         top, second pass
+===================== ================ ================ ================ =================
+logic                 34,745           40,813           41,855           --
+hold buffers          19,177           13,650           11,461           65,771
+other repair buffers  5,331            35,850           36,762           --
+clock cells           1,516            1,590            1,590            --
+port buffers          1,656            2,029            2,737            --
+all                   62,425           93,932           94,405           142,919
+===================== ================ ================ ================ =================
 
 The top's other repair buffers are mostly repeaters that the repair puts on the spine's long
-buses (``load_slew*``, 19,015) and the timing repair's rebuffering (``rebuffer*``, 16,400).
+buses (``load_slew*``, 19,846 in the base) and the timing repair's rebuffering (``rebuffer*``,
+15,824). The ECO removes 5,273 instances of the base's link paths, hold buffers among them,
+and adds the link's landing registers' buffers and its crossings (runs/06_io_eco.rst).

@@ -178,3 +178,13 @@ report-eco-budgets-%:
 	  BUDGET_SLICE_LIBERTY=$(call CHECK_SLICE_VIEW,$*) BUDGET_SDC=$(ECO_BUDGET_SDC) \
 	  BUDGET_NOC=$(ECO_NOC_BUDGET) BUDGET_LINK=$(ECO_LINK_BUDGET) BUDGET_REPORT=$(CHECKS_WORK)/eco_budgets_$*.rpt \
 	  openroad -exit -no_init -threads 4 scripts/eco_budgets.tcl,eco_budgets)
+
+# Standard cells of the final layouts by kind (logic, hold buffers, other repair buffers, clock
+# cells, port buffers), the table of runs/runs.rst. It reads the final DEFs only, is not part of
+# checks, and never starts the flow; a DEF that cannot be read whole fails it.
+.PHONY: report-cell-kinds
+
+report-cell-kinds:
+	$(call check_run,cell_kinds,python3 scripts/cell_kinds.py msc_slice=$(SLICE_FINAL)/msc_slice.def \
+	  jarrah_msc=$(TOP_FINAL)/jarrah_msc.def jarrah_msc_eco=$(TOP_ECO_FINAL)/jarrah_msc.def,cell_kinds)
+	@sed -n '/^=/,/^cell_kinds/p' $(CHECKS_WORK)/cell_kinds.log
