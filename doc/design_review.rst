@@ -201,8 +201,9 @@ and timed on the base layout's sign-off extraction.
        where the base's global route already has 76 of its 87 overflowing edges.
      - high
      - The plan and the interface now give 569 to 897 um and 355 wires west of the cut. The
-       ECO's global route must show the cut holds them; a smaller band margin (0.25 um) and
-       moving the westmost receive entries west of the cut would ease it. Open.
+       ECO's layout stage put the 1,075 pins at 568.46 to 897.17 um and routed every crossing;
+       the release run's whole sign-off of the revision passed routing, DRC on its 947 sampled
+       windows and the slew limit at every corner (runs/07_release.rst). Closed.
      - pin range reported by the ECO's pin step; global route of the ECO (overflow in the
        spine at x = 540 to 700 um)
    * - 25
@@ -220,8 +221,9 @@ and timed on the base layout's sign-off extraction.
        base of commit 08703ae read +10.9 ps at 625 ps on the flow's extraction, with the
        head registers' clock slew at most 54.0 ps at TT (runs/05_closure.rst); no extra
        ingress register. The ECO's routing failed on that base in the spine at x = 620 to
-       660 um, so the changes were reverted (commit 8abeaca). Open: the ECO's layout of the
-       base at HEAD reads -68.4 ps.
+       660 um, so the changes were reverted (commit 8abeaca). Open: the release run's whole
+       sign-off of the ECO revision reads -68.4 ps at SS on four NoC input ends
+       (runs/07_release.rst).
      - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
        above 0 at SS)
    * - 26
@@ -234,7 +236,9 @@ and timed on the base layout's sign-off extraction.
        full rate with credits returned up to 4 cycles after their flit), or the transmit
        registers moved to the launch buffers on ungated leaves with a hold multiplexer. The
        ECO's layout (runs/06_io_eco.rst) met 600 ps on the link outputs with +65.5 ps at SS
-       without either; the row stays open until a whole sign-off of the ECO.
+       without either, and the release run's whole sign-off of the revision met them with
+       +13.8 ps at SS (``mc_tx_data[326]``; runs/07_release.rst). Closed without the relaunch
+       register.
      - ``make report-eco-budgets`` on the ECO layout (link outputs at or above 0 at SS)
    * - 27
      - The budgets report took its budgets into variables that the constraints, once they

@@ -8,8 +8,27 @@ interface. The block comes in two revisions with the same ports and the same die
 with the controller link on the east edge, and the I/O ECO revision, with the link on the
 south edge and tighter port budgets. The chip floorplan decides which one it takes.
 
-The figures and views below are those of the base laid out from the tree of commit 144ea69,
-which commit 068e913 rebuilt unchanged and whose layout HEAD's base still is.
+These notes describe release 1.0. Its figures and views are those of the release run:
+``make signoff`` on a clean clone of commit 2cf9a3b, which rebuilt the slice, the base and the
+ECO revision from the committed files and signed off each (runs/07_release.rst); the layouts
+repeat those of commit 144ea69 cell for cell.
+
+Revisions and their status
+--------------------------
+
+=================== ============================= ==================================================
+view                sign-off (release run)        what stays open
+=================== ============================= ==================================================
+``msc_slice``       ``SIGNOFF PASS``              nothing
+``jarrah_msc``      ``SIGNOFF OPEN``              the IR drop's two ``tool:`` rows; the project's
+(base)                                            own drop check passes in their place (Power)
+``jarrah_msc``      ``SIGNOFF FAIL``              setup at the NoC port's 625 ps budget: four
+(I/O ECO revision)                                inputs miss at SS (Port budgets); the IR drop's
+                                                  ``tool:`` rows, as in the base
+=================== ============================= ==================================================
+
+The chip may take the base as it stands, with its IR rows read through the own check. The ECO
+revision is not signed off: take it only with the NoC input timing of Port budgets below.
 
 Outline and pins
 ----------------
@@ -40,7 +59,7 @@ Clocks and resets
 
 ``clk`` is the 800 MHz core clock. Its insertion delay inside the block, from the ``clk`` pin
 to the 16,268 register clock pins that the skew check counts, measured on the base's extracted
-layout (``make check-skew-top``, from the tree of commit 144ea69), is:
+layout (``make check-skew-top`` in the release run), is:
 
 =========== ================= ================= =================
 corner      least             mean              most
@@ -84,6 +103,14 @@ register bus (``axi_*``)   1,100 ps     1,100 ps     ``reg_clk``
 test and ``reg_phase``     625 ps       625 ps       ``clk``
 ========================== ============ ============ ============
 
+In the ECO revision's release sign-off the NoC outputs, the link and the register bus meet
+their budgets at every corner, and four NoC input ends miss at SS (design review row 25):
+``noc_rsp_ready`` into the response node's head clock gates by 68.4 and 50.5 ps, and
+``noc_req_addr[23]`` into the ingress's slice registers by 40.2 and 29.7 ps; the next NoC input
+meets with 6.3 ps. Until that row is closed, the chip must deliver ``noc_rsp_ready`` within
+556 ps and ``noc_req_addr[23]`` within 584 ps of the mean-arrival edge at SS, and every other
+NoC input within 625 ps.
+
 In the shift mode every port has 4,000 ps of the 10 ns shift clock. The SDC of each mode
 (``jarrah_msc_func.sdc``, ``jarrah_msc_shift.sdc``) is written against the routed layout, so
 its reference registers are named there.
@@ -107,8 +134,12 @@ block's M7 for the chip's NoC links, over the whole height, and the LEF of each 
 leaves it open. The block's drop budget (1.5% in the top's grid, 1.0% in a slice) assumes
 feed points where the chip's M8 grid crosses these straps, at a pitch of 15 um or less along
 each strap; a sparser grid must be agreed with the block owner. The slices draw about 150 mA
-each (2.1 W/mm2 at SS). The project's own drop check of the top, solved with each slice's grid
-beneath its landings, reads VDD 1.10% and VSS 1.07% with feed points 15 um apart (1.92% and 1.93% at the worst slice cell with the slice's own drop); with 30 um it read 2.46%.
+each (2.1 W/mm2 at SS). The project's own drop check of the top (``make check-ir-top`` in the release run), solved with
+each slice's grid beneath its landings, reads VDD 1.10% and VSS 1.07% with feed points 15 um
+apart (1.92% and 1.93% at the worst slice cell with the slice's own drop), in both revisions;
+with 30 um it read 2.46% on an earlier layout (runs/05_closure.rst). The sign-off command's own
+figure (3.95% and 3.94%) puts each slice's whole current on one node and is not the chip's
+figure (``tool:`` rows in ``signoff/pending``).
 
 Test
 ----
@@ -125,7 +156,7 @@ Views
 
 ``make handoff`` writes the views of the slice and of both revisions of the top under
 ``build/handoff/`` (``msc_slice``, ``jarrah_msc`` and ``jarrah_msc_eco``; the ECO revision's
-rest on a layout that is not signed off, runs/06_io_eco.rst), with ``manifest.json``, which
+rest on a layout that is not signed off, above), with ``manifest.json``, which
 lists every file with its checksum, the
 commit it was built from (and whether the tree had changes), the make target and log that made
 it, and whether its figures are estimates.

@@ -181,3 +181,6 @@ four-state check ran on the patched RTL (``RTL_FILES`` of ``build/eco/src``). Fl
 used the base's constraints, since it judges the paths between registers; the ports are
 judged by sign-off's slack check above, which passed hold at every corner. Not run on the
 revision: DRC, a whole sign-off, and any layout on another base.
+
+The release run rebuilt the revision with these scripts on the rebuilt base and ran its first
+whole sign-off, DRC included (Release 1.0, runs/07_release.rst).

@@ -70,6 +70,12 @@ runs within 50 um         top      GDS          +19.8     --         +10.1    --
 (row 25, 9)                                                                                    54.0 ps at TT
 ECO on runs within 50 um  top ECO  detailed     --        --         --       --       2,779 stopped; base changes
                                    route                                                       reverted (8abeaca)
+release run (2cf9a3b)     slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS; DRC clean
+                                                                                               in two draws
+release run (2cf9a3b)     top      sign-off     +46.5     0          +5.0     --       0     SIGNOFF OPEN: ir
+                                                                                               (``tool:`` rows)
+release run (2cf9a3b)     top ECO  sign-off     -68.4     -188.8     +6.1     --       0     SIGNOFF FAIL: slack
+                                                                                               (row 25), ir, record
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -80,7 +86,8 @@ block's.
 
 Records: Sizes and the write-queue depth (first synthesis), Placement of both levels (first
 placement and the west fill register), Clock trees, routing and the first sign-off (up to the
-top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (the rest). In the sign-off rows setup and hold are
+top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (up to the ECO on
+runs within 50 um), I/O ECO revision: the layout stage, and Release 1.0 (the release run). In the sign-off rows setup and hold are
 sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
 its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for each level.
@@ -96,8 +103,9 @@ cell: ``hold*``; ``rebuffer*``, ``load_slew*``, ``split*``, ``wire*``, ``remap*`
 ``port_buffer*`` and the NoC's and the link's crossing buffers; fill, decap and tap cells and
 the macros left out). The slice and the base top are the layouts of commit ``068e913``
 (runs ``middle macros aligned`` and ``same layout, rebuilt``), the ECO revision is the ECO
-stage of commit ``dc7eaed`` on that base (runs/06_io_eco.rst); the second pass's top is given
-for comparison:
+stage of commit ``dc7eaed`` on that base (runs/06_io_eco.rst); the release run's rebuilt
+layouts of commit ``2cf9a3b`` give the same counts in every kind (runs/07_release.rst). The
+second pass's top is given for comparison:
 
 ===================== ================ ================ ================ =================
 kind                  slice            top              top, ECO         top, second pass

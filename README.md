@@ -4,60 +4,139 @@ Jarrah-MSC is the memory-side cache in front of one DDR5 channel of a server pro
 holds 256 KB in eight slices, takes one full-line NoC request per cycle, and writes dirty lines
 back to the memory controller grouped by DRAM row before they are evicted. It is built in
 ASAP7 at 800 MHz as two hardened levels: `msc_slice` (placed eight times) and the top
-`jarrah_msc`, with the NoC port, the controller link and an AXI4-Lite register block.
+`jarrah_msc`, with the NoC port, the controller link and an AXI4-Lite register block. The top
+comes in two revisions with the same ports and die: the base, with the controller link on the
+east edge, and the I/O ECO revision, with the link on the south edge and tighter port budgets.
 
 ![The top after routing: eight slices in two rows across the spine](doc/images/jarrah_msc_routed.png)
 
-The figures below come from the layouts of commit `068e913`, which rebuilt those of commit
-`144ea69` (`make finish-slice views-slice finish-top` on four threads; the final netlists are
-byte-identical to the hand-off manifest's of `144ea69`), and from the whole sign-off of each
-level on them (`signoff run ... --record`, runs/signoff.csv), each run alone on the machine.
-HEAD's base is that layout: the changes for the I/O ECO's NoC budget that followed (commits
-`8a14366` to `08703ae`, design review row 25) met 625 ps on the base but stopped the ECO's
-routing, and commit `8abeaca` reverted them (runs/05_closure.rst). The slice is **signed off**
-(`SIGNOFF PASS`). The top is **not**: its whole run passed every check, DRC on its 947
-windows included (0 markers beyond a stock block's), except the IR drop, whose two `tool:`
-rows stand open with the project's own check passing in their place (below), and `levels`,
-which failed because commit `cc65d43` changed the ingress's RTL in the checkout while the run
-was going, so that the slice's sign-off no longer matched the tree; `--only levels` passes on a
-clean checkout of `068e913` and at HEAD. The I/O ECO revision is **not** signed off
-(runs/06_io_eco.rst).
+## Release 1.0
 
-| target | limit | measured | run |
+This is release 1.0. Its figures come from one release run: `make signoff` with
+`SIGNOFF_JOBS=13` on a clean clone of commit `2cf9a3b` with an empty build folder, on
+2026-12-22 from 01:35 to 05:29 UTC (runs/07_release.rst). The run rebuilt the slice,
+the base top and the ECO revision from the committed files, ran a whole sign-off of each, and
+then the project's own checks. The commits after `2cf9a3b` up to the release change no RTL,
+constraint or layout script: they add the ECO revision's two IR `tool:` rows to the pending
+list (`963ba2a`), its recorded sign-off figures to `runs/signoff.csv`, and documents.
+
+What is signed off and what is not:
+
+- `msc_slice`: **signed off**, `SIGNOFF PASS` (29 checks passed).
+- `jarrah_msc`, base: **not signed off**, `SIGNOFF OPEN`. Every check passed except the IR
+  drop, whose two `tool:` rows stand open (the command puts each slice's whole current on one
+  node); the project's own drop check passes in their place.
+- `jarrah_msc`, I/O ECO revision: **not signed off**, `SIGNOFF FAIL`: slack (four NoC input ends at
+  the 625 ps budget, below), ir (the same `tool:` rows as the base's, which the release run's
+  pending list did not yet name for the revision) and record (the revision had no recorded
+  figures). Every other check passed, DRC, LVS, equivalence, the frozen clock tree, ports and
+  outline, and the slews at every corner included.
+
+| target | limit | slice | top, base | top, ECO revision |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, clock 1.25 ns | slack at least 0 | +87.3 ps | +46.5 ps | -68.4 ps (4 NoC input ends, below) |
+| hold, every mode and corner | slack at least 0 | +5.6 ps (FF) | +5.0 ps (FF) | +6.1 ps (FF) |
+| NoC port budget, in and out | base 500 ps, ECO 625 ps | -- | met: inputs +46.5 ps at SS, outputs at least +170.2 ps | inputs -68.4 ps at SS (4 of 1,133 ends); outputs +72.1 ps |
+| link port budget, in and out | base 450 ps, ECO 600 ps | -- | met: outputs at least +170.2 ps | met: inputs +156.2 ps, outputs +13.8 ps at SS |
+| slew, capacitance, fanout | Liberty limits, slew 320 ps | clean | clean, worst slew 268.7 ps at SS | clean, worst slew 279.6 ps at SS |
+| read hit, first response beat | at most 12 cycles | 11 | 11 | 11 |
+| requests accepted per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
+| writeback flits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
+| static IR drop, VDD and VSS | slice 1.0%, top 1.5% | 0.62% and 0.62% | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) |
+| DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean | 947 of 4,732 windows clean |
+| LVS, equivalence, routing | clean | clean | clean | clean |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| cells at synthesis (limit file) | slice 70,000, top 82,000 | 35,205 | 40,864 | 41,902 |
+| standard cells placed | -- | 62,425 | 93,932 | 94,405 |
+| die area (goal) | slice 44,700 um2, top 464,600 um2 | 44,640 um2 (215.00 x 207.63 um) | 464,537 um2 (900.16 x 516.06 um) | the same die |
+| instances added or moved by the ECO | at most 20% | -- | -- | 7.69% (5,746 added, 1,481 moved, of 93,940) |
+| ECO: clock tree, slices, ports, outline | frozen | -- | -- | 0 changes (the 521 new or moved sinks listed) |
+| clock skew; port registers of `clk` against their mean | port registers within 62.5 ps | 48.9 ps; 31.3 ps | 101.2 ps; 29.2 ps | 101.2 ps; 34.6 ps |
+| power, workload run at SS | -- | 94.7 mW | 789.6 mW | 790.8 mW |
+
+Every figure in the table is from the release run's sign-off of that level
+(`build/signoff/NAME/report.json`), except the ECO's instance count (the ECO stage's own count,
+`jarrah_msc_eco_counts.txt`), the cells placed (`make report-cell-kinds` on the run's DEFs),
+the second draws of the deck (`--only drc --seed 2` on the run's layouts, runs/07_release.rst),
+the own drop check and the ECO's port groups (`make check-ir-top` and `make report-eco-budgets`,
+below).
+
+## Open rows
+
+Each row that keeps a level from `SIGNOFF PASS`, or a target unmet, with its best figure and
+cause:
+
+- **I/O ECO revision, setup at the NoC port's 625 ps budget** (design review row 25;
+  `SIGNOFF FAIL`): -68.4 ps at SS on 4 of 40,277 ends, `noc_rsp_ready` into the response
+  node's head clock gates (-68.4 and -50.5 ps) and `noc_req_addr[23]` into the ingress's slice
+  registers (-40.2 and -29.7 ps). The paths are the base's, which the ECO may not touch: the
+  head gate's clock arrives about 280 ps before the budgets' reference register and the
+  crossing takes 164 ps. Best figure: +10.9 ps on the flow's extraction, on the base of commit
+  `08703ae` (the head gate split into copies on runs of at most 16 registers within 50 um, the
+  slice hash taken from the registered address, the NoC port timed at 625 ps in the base's
+  layout mode), whose ECO routing then stopped with 2,779 violations in the spine at x = 620
+  to 660 um, so the changes were reverted; nine layouts were tried (runs/05_closure.rst).
+  Next: those changes with the spine east of x = 600 um cleared for the link's crossing of the
+  cut. The chip can take the revision with `noc_rsp_ready` at 556 ps and `noc_req_addr[23]`
+  at 584 ps (doc/integration.rst).
+- **Top, IR drop, both revisions** (`tool:` rows in `signoff/pending`; the base is
+  `SIGNOFF OPEN` on them alone): the command puts each slice's whole current (about 150 mA) on
+  one node at the slice's middle, where it reads 24.9 mV (3.95%, VDD) and 24.8 mV (3.94%,
+  VSS), counting again the slice's own M6 spreading that the slice's run holds to 0.62%; the
+  top's own cells read at most 0.50% and 0.53% in the same runs. Tried again in signoff 1.6d
+  in the release run, with the same result. `make check-ir-top` stands in for the command's
+  figure: VDD 1.10%, VSS 1.07% against 1.5% in both revisions. The ECO revision's rows were
+  added after the release run (commit `963ba2a`), whose sign-off of it had therefore failed
+  `ir` as well.
+- **I/O ECO revision, `record`**: `runs/signoff.csv` had no figures of the revision, so the
+  release run's `record` check failed on it. A whole sign-off of the revision with `--record`, which writes
+  them, was started after the release run; the first try was stopped by the machine running
+  out of memory beside other runs, and the second was still running at this commit.
+- **Top, hold buffers**: 13,650 of 93,932 standard cells, against an aim of about 6,000
+  (65,771 of 142,919 before the closure); the floor was not derived. Most serve links inside a
+  unit and between neighbouring units behind different clock gates, and scan links between
+  them (design review rows 20 and 22).
+- **Slice, hold buffers** (19,177): the margin stays at 12 ps, the measured difference between
+  the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
+  reads a block's hold worse than the block alone; the chains are still stitched by location,
+  not by clock leaf.
+- **Receive credit in the ECO revision** (design review row 28): a fill returns its receive
+  credit 4 cycles after it starts, so a controller that registers the credit gets 80% of the
+  fill bus; the bench's controller answers within the cycle and hides it. Neither the
+  proposed fix nor its bench case has been written.
+- **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
+  1 as seen by the clean event), which differs only after a one-cycle core reset that the
+  interface rules out.
+- **Second draw of the deck on the top**: the slice's second draw (`--seed 2`) passed on
+  its 93 windows; the top's (`signoff run signoff/jarrah_msc.toml --only drc --seed 2`) was
+  still running at this commit.
+
+## Own checks
+
+`make signoff` ends with the project's own checks (`scripts/checks.mk`, each seen to fail once
+on a bad input), here on the release run's base layouts; the ECO revision's were run after it
+on the run's ECO layout with the same targets pointed at the ECO's files (runs/07_release.rst):
+
+| check | make target | slice and base (in `make signoff`) | ECO revision (after it) |
 |---|---|---|---|
-| core clock 1.25 ns, SS 0.63 V 100 C, setup | slack at least 0 | slice +87.3 ps, top +46.5 ps | whole sign-offs |
-| hold, every mode and corner | slack at least 0 | slice +5.6 ps, top +5.0 ps (FF) | whole sign-offs |
-| slew, capacitance, fanout | Liberty limits | clean at both levels, every corner | whole sign-offs |
-| read hit, first response beat | at most 12 cycles | 11 | testbench `+test=workload` |
-| requests accepted per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
-| writeback flits per 1,000 cycles | 1,000 | 1,000 | testbench `+test=workload` |
-| static IR drop, slice share | 1.0% | VDD 0.62%, VSS 0.62% | slice whole sign-off |
-| static IR drop, top share | 1.5% | VDD 1.10%, VSS 1.07% at the slice landings, top cells 0.45% and 0.43% (`make check-ir-top`, which stands in for the command's figure); the command reads VDD 3.95%, VSS 3.94% at the one node where it puts each slice's current (`tool:` rows, seen again in signoff 1.6d) | own check on the layouts of `144ea69`; top whole sign-off |
-| DRC | clean | slice: 93 of 462 windows in each of two draws (the run's and `--seed 2`); top: 947 of 4,732 windows, 0 markers beyond a stock block's | whole sign-offs; slice `--only drc --seed 2` |
-| LVS, equivalence, routing | clean | clean at both levels | whole sign-offs |
-| line and branch coverage | 90% | 100% of lines and of branches at both levels (two saturation arms excluded with their reason) | whole sign-offs, and CI |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (survivor #106, judged equivalent) | whole sign-offs |
-| cells (limit file) | slice 70,000, top 82,000 | 35,205 and 40,864 at synthesis | whole sign-offs |
-| die area (goal) | slice 44,700 um2, top 464,600 um2 | 44,640 and 464,537 um2 | whole sign-offs |
-| slice starting utilization | 47% | 47.0% at floorplan | Placement of both levels |
-| channels between slices | at most 12 um | 10 um | Placement of both levels |
-| SLVT share of cells | at most 35% | slice 0.5%, top 7.1% (1.5% with its slices) | `make check-slvt-*` on the layouts of `144ea69` |
-| slice clock against the top's registers it meets | within 62.5 ps | pass at SS, TT and FF; the AXI port registers within 10.5 ps of their mean at SS | `make check-skew-top` on the layouts of `144ea69`; clocks check of the top whole sign-off |
-| flat timing across the hierarchy | slack at least 0 | setup +87.3 ps, hold +5.0 ps between registers, func and shift at SS and FF (port paths are judged by sign-off) | `make check-flat-timing` on the layouts of `144ea69` |
-| top's hold buffers | (aim about 6,000) | 13,650 of 93,932 standard cells (65,771 of 142,919 in the second pass) | final DEF, runs/runs.rst |
-| NoC port at 625 ps on the base layout (the link is rebuilt by the ECO) | slack at least 0 | HEAD (`068e913`'s layout): NoC inputs -78.5 ps at SS (4 ends), outputs +71.1 ps; commit `08703ae` (reverted): +10.9 and +125.6 ps on the flow's extraction | `make report-eco-budgets` |
-| port budgets after the ECO, ECO instance count | 625 / 600 ps, at most 20% | on the base of `068e913` with the scripts of `dc7eaed`: NoC inputs -68.4 ps at SS (4 ends, review row 25, the base's); NoC outputs, link inputs and outputs met; hold met; slews clean at every corner (worst 279.6 ps at SS); 7.69% added or moved | ECO partial sign-off, runs/06_io_eco.rst |
-| ECO revision: equivalence, LVS, scan shift, four-state, flat timing | pass | all pass on the ECO's layout of `068e913`'s base; DRC and a whole sign-off not run | `--only equiv,lvs`; own checks on the ECO's netlist |
+| scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass: the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist | pass: 32 chains, longest 1,179 flops, with the 520 landing registers |
+| four-state reset | `check-four-state` | pass at both levels (70 and 111 cycles) | pass on the patched RTL (113 cycles) |
+| SLVT share, at most 35% | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% (1.5% with the slices) | not run |
+| clock insertion and skew | `check-skew-slice`, `check-skew-top` | pass at SS, TT and FF | not run (the tree is frozen; sign-off's clocks check passed) |
+| flat timing | `check-flat-timing` | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass: setup +87.3 ps, hold +5.6 ps between registers |
+| top's IR share, at most 1.5% | `check-ir-top` | pass: VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass: VDD 1.10%, VSS 1.07% |
+| port budgets at 625 and 600 ps | `report-eco-budgets` | not part of `checks` | fail: NoC inputs -68.4 ps at SS; other groups and hold met |
 
 ## Status
 
 Closed: the specification (`doc/`), the protocol models, the full RTL of both levels (frozen;
-doc/plan.rst, RTL freeze),
-the testbench with its twelve runs, mutants and coverage (both in CI), the constraints by
-mode, both levels routed to GDS on their designed floorplans, a whole sign-off of each level
-in both modes (the slice's passes; the top's as above), the project's own checks on the final
-layouts, and the hand-off views (`make handoff`, doc/integration.rst). The closure pass
-(runs/05_closure.rst):
+doc/plan.rst, RTL freeze), the testbench with its twelve runs, mutants and coverage (all in
+CI), the constraints by mode, both levels routed to GDS on their designed floorplans, the I/O
+ECO revision (its RTL and testbench patch in `eco/`, its constraints
+`constraints/jarrah_msc_eco.sdc` at 625 and 600 ps, its sign-off configuration and its layout
+stage `make finish-top-eco`), the hand-off views of all three (`make handoff`,
+doc/integration.rst), and the closure pass (runs/05_closure.rst):
 
 - The NoC crossings: each NoC pin on its own M7 track over slices 1 and 2, its buffers at its
   x, a spacing rule of 0.096 um on every crossing, and M2 to M6 closed over the slice rows, so
@@ -66,25 +145,20 @@ layouts, and the hand-off views (`make handoff`, doc/integration.rst). The closu
 - The top's clock tree: our own trunk to one node per slice column, which feeds the column's
   slices and, behind a delay chain, the column's own registers behind their gates and gate
   copies. With the repair's padding of met ends turned off (`tools/`), 13,650 hold buffers
-  against 65,771. The register clock's gate is balanced against its own branches after the
-  tree, which took the AXI port registers' skew from 192.3 ps, over the bound of 125, to
-  within 10.5 ps of their mean.
-- Hold at the ports: the timing ECO chooses the port budgets' reference register again on its
-  extracted wires and keeps 20 ps of hold margin at the ports, where sign-off had read
-  -1.5 ps on a NoC input.
-- The top's DRC: the whole run's deck finished on all 947 sampled windows, clean.
+  against 65,771.
 - The top's IR drop: `make check-ir-top` solves the top's grid flat with the slices' grids and
   loads beneath it and stands in for the command's figure. It needs the chip's M8 feed points
-  every 15 um (the integration notes).
-- Mutant survivors: the slice's `threshold[0]` is caught by an odd-threshold run. The
+  every 15 um (doc/integration.rst).
+- Mutant survivors: the slice's `threshold[0]` is caught by an odd-threshold run; the
   dirty-row table's reset stuck at 1 differs only after a one-cycle core reset, which the
   interface rules out (at least four cycles); the merge node's `~head_valid` stuck at 1 is
   equivalent (an induction proof: both inputs are taken only with the buffer empty).
 - The south strip of 4.32 um for the link's port buffers in the ECO revision, and the locked
   limits' cell counts and die-area goals, which both levels meet.
-- The I/O ECO's last link crossing slew: a crossing with a neighbour one track away on each
-  side is routed again on a free track (runs/06_io_eco.rst); the ECO's electrical check
-  passes at every corner.
+- The I/O ECO revision's link (design review rows 24 and 26): its 1,075 pins at x = 568.46 to
+  897.17 um on the south edge, routed with the crossings west of the spine's cut, and its
+  outputs at 600 ps without a relaunch register (+13.8 ps at SS), by the release run's whole
+  sign-off of the revision.
 
 The outlines (doc/plan.rst, RTL freeze):
 
@@ -93,77 +167,20 @@ The outlines (doc/plan.rst, RTL freeze):
 | `msc_slice` | 215.00 x 207.63 um | 44,640 um2 | 212.84 x 205.47 um, 47.0% at floorplan |
 | `jarrah_msc` | 900.16 x 516.06 um | 464,537 um2 | 898.00 x 513.90 um |
 
-Open (with its figure in `signoff/pending` where the sign-off command judges it):
-
-- The top's sign-off: the whole run of the layouts of `068e913` failed `levels` (above) and
-  holds the IR drop's `tool:` rows open; every other check passed. Next: `make signoff` from a
-  clean checkout, which rebuilds and signs off both levels and the ECO revision; the top's
-  DRC alone took 2 h 20 min of its run at 11 jobs.
-- Top, IR drop (`tool:` rows): the command puts each slice's whole current (about 150 mA) on
-  one node at the slice's middle and reads VDD 3.95% (24.9 mV) and VSS 3.94% (24.8 mV) there,
-  which counts the slice's own M6 spreading that the slice's run holds to 0.62%. The top's own
-  cells read at most 0.50% (VDD) and 0.53% (VSS) in the same run. `make check-ir-top` stands
-  in (above).
-- The base's NoC port at the ECO's 625 ps (design review row 25): HEAD's base reads -78.5 ps
-  at SS on the head gate's enable. Commit `08703ae` closed it on the base (+10.9 ps on the
-  flow's extraction, head registers' clock slew at most 54.0 ps at TT against 60): the head
-  gate split into copies that each drive a run of at most 16 registers within 50 um, the
-  ingress's slice hashed from the registered address, and the NoC port timed at 625 ps in
-  the constraints' layout mode. The ECO's layout stage on that base stopped with 2,779
-  routing violations in the spine at x = 620 to 660 um, so the changes were reverted; nine
-  layouts were tried (runs/05_closure.rst). Next: the same changes with the spine east of
-  x = 600 um cleared for the link's crossing of the cut (review row 24).
-- The top's hold buffers: 13,650, against an aim of about 6,000; the floor was not derived.
-  Most serve links inside a unit and between neighbouring units behind different gates, and
-  scan links between them (design review rows 20 and 22, open).
-- The slice's hold buffers (19,177): the margin stays at 12 ps, the measured difference
-  between the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which
-  flat timing reads a block's hold worse than the block alone; the chains are still stitched
-  by location, not by clock leaf.
-- Mutant survivors within the bars: the slice's #107 (the dirty-row table's reset stuck at 1,
-  out of the interface's reset rule) and the top's #106 (equivalent).
-- The I/O ECO revision: the RTL and testbench patch (`eco/`, a landing register on every link
-  input, the link's valid, write and credit outputs straight from flops), its constraints
-  (`constraints/jarrah_msc_eco.sdc`, 625 and 600 ps), its sign-off configuration
-  (`signoff/jarrah_msc_eco.toml`) and its layout stage (`make finish-top-eco`, 7.69% of the
-  top's instances added or moved, clock tree and slices unchanged) exist, and the testbench
-  passes on the patched copy (`make ci-eco`). On the base of `068e913` its partial sign-off
-  passes frozen, placement, electrical and clocks and fails only on the base's NoC inputs of
-  row 25 (-68.4 ps); equivalence to the patched RTL, LVS, the scan shift through the chains
-  that hold the landing registers, the four-state check on the patched RTL and flat timing
-  (func and shift, SS and FF, +5.6 ps of hold between registers) pass (runs/06_io_eco.rst).
-  Not run on it: DRC and a whole sign-off. Review rows 24, 26 and 28
-  (the link's wires west of the spine's cut, the link outputs, the receive-credit loop) stay
-  open until a whole sign-off of the revision.
-- Release 1.0 waits for the ECO revision. The slice's second draw of the deck (`--seed 2`)
-  passed; the top's second draw has not been run.
-
-Own checks (`scripts/checks.mk`, run by `make signoff`, each seen to fail once on a bad input)
-on the final layouts of commit `144ea69`, whose netlists those of `068e913` repeat byte for
-byte:
-
-| check | make target | result |
-|---|---|---|
-| scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass: the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist |
-| four-state reset | `check-four-state` | pass at both levels (70 and 111 cycles) |
-| SLVT share | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% |
-| clock insertion and skew | `check-skew-slice`, `check-skew-top` | pass at SS, TT and FF |
-| flat timing | `check-flat-timing` | pass, func and shift at SS and FF |
-| top's IR share | `check-ir-top` | pass: VDD 1.10%, VSS 1.07% (limit 1.5%); with the slices' own drop, 1.92% and 1.93% at the worst slice cell against 2.5% (not judged) |
-
 ## Use
 
 `make test` runs what CI runs on every landing: the sign-off command's lock, design,
-testbench, coverage and mutant checks, the SRAM unit tests, the slice through global placement with its
-constraint, macro and supply checks, equivalence of that netlist to the RTL, the early
-constraint checks of both levels, and the floorplan check. `make place-slice` and
-`make place-top` run the layout flow to placement, `make finish-slice` and `make finish-top` to
-GDS, and `make signoff` rebuilds both levels and runs a whole sign-off of each, then the own
-checks. `runs/signoff.csv` is written by the sign-off command (`signoff run ... --record`),
-which compares each later run's main figures with it. `make model`
-runs the protocol models (it needs Debian's `rumur`). `make ci-eco` applies the I/O ECO
-revision's patch to a copy and runs the testbench on it. CI took 28 minutes on a clean clone
-of commit `cc05335`, with four sign-off jobs beside other runs.
+testbench, coverage and mutant checks, the SRAM unit tests, the slice through global placement
+with its constraint, macro and supply checks, equivalence of that netlist to the RTL, the
+early constraint checks of both levels, the floorplan check, and the testbench on the I/O ECO
+revision's patched copy. `make place-slice` and `make place-top` run the layout flow to
+placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to GDS, and
+`make signoff` rebuilds all three and runs a whole sign-off of each, then the own checks.
+`make handoff` writes the hand-off views with their manifest and `make handoff-verify` checks
+its checksums. `runs/signoff.csv` is written by the sign-off command (`signoff run ...
+--record`), which compares each later run's main figures with it. `make model` runs the
+protocol models (it needs Debian's `rumur`). CI took 28 minutes on a clean clone of commit
+`2cf9a3b`, with three sign-off jobs beside the release run.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
@@ -171,7 +188,7 @@ layout, simulation and equivalence tools and their versions are listed in `tools
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review, protocol models |
+| `doc/` | specification (`plan.rst`), interface, design review, protocol models, integration notes |
 | `rtl/`, `sram/` | RTL, one module per file; SRAM simulation models |
 | `tb/`, `tests/cases/` | testbench, reference and controller models; unit tests; model test cases |
 | `model/` | protocol models |
