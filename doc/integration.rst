@@ -24,11 +24,14 @@ view                sign-off (release run)        what stays open
 (base)                                            own drop check passes in their place (Power)
 ``jarrah_msc``      ``SIGNOFF FAIL``              setup at the NoC port's 625 ps budget: four
 (I/O ECO revision)                                inputs miss at SS (Port budgets); the IR drop's
-                                                  ``tool:`` rows, as in the base
+                                                  ``tool:`` rows, as in the base; its recorded
+                                                  figures (``record``)
 =================== ============================= ==================================================
 
-The chip may take the base as it stands, with its IR rows read through the own check. The ECO
-revision is not signed off: take it only with the NoC input timing of Port budgets below.
+Neither top is signed off. The base's only open rows are the command's IR figures, for which
+the project's own drop check stands in. The ECO revision also misses the NoC input budget on
+four ends, so a chip that takes it must give those inputs the tighter timing of Port budgets
+below.
 
 Outline and pins
 ----------------

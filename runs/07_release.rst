@@ -216,8 +216,18 @@ GDS, run beside the release run (01:37 to 02:01):
            note: the deck ran on 93 of the die's 462 windows; --seed draws others
            note: 50907 markers lie in 10 rules that stock blocks break too, and are not judged
 
-``signoff run signoff/jarrah_msc.toml --only drc --seed 2 -j 7`` on the release run's top GDS
-was started at 04:39 and was still running at this commit.
+``signoff run signoff/jarrah_msc.toml --only drc --seed 2 -j 7`` on the release run's top GDS,
+run beside the ECO revision's sign-off and the own checks (04:39 to 06:19):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6016 s
+           note: the deck ran on 947 of the die's 4732 windows; --seed draws others
+           note: 409277 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Both draws of each level are clean: the slice on 93 of its 462 windows in each (52,578 and
+50,907 stock markers), the top on 947 of its 4,732 in each (404,228 and 409,277 stock
+markers). No second draw of the ECO revision's layout was run.
 
 The hand-off
 ------------

@@ -43,7 +43,7 @@ What is signed off and what is not:
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | writeback flits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | static IR drop, VDD and VSS | slice 1.0%, top 1.5% | 0.62% and 0.62% | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) |
-| DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean | 947 of 4,732 windows clean |
+| DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws | 947 of 4,732 windows clean (one draw) |
 | LVS, equivalence, routing | clean | clean | clean | clean |
 | line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
 | mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
@@ -108,9 +108,9 @@ cause:
 - **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
   1 as seen by the clean event), which differs only after a one-cycle core reset that the
   interface rules out.
-- **Second draw of the deck on the top**: the slice's second draw (`--seed 2`) passed on
-  its 93 windows; the top's (`signoff run signoff/jarrah_msc.toml --only drc --seed 2`) was
-  still running at this commit.
+- **Second draw of the deck on the ECO revision**: not run. The second draws (`--seed 2`) of
+  the slice (93 windows) and of the base top (947 windows) were run on the release layouts and
+  are clean, as are the first draws of all three.
 
 ## Own checks
 
