@@ -179,8 +179,9 @@ placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to G
 `make handoff` writes the hand-off views with their manifest and `make handoff-verify` checks
 its checksums. `runs/signoff.csv` is written by the sign-off command (`signoff run ...
 --record`), which compares each later run's main figures with it. `make model` runs the
-protocol models (it needs Debian's `rumur`). CI took 28 minutes on a clean clone of commit
-`2cf9a3b`, with three sign-off jobs beside the release run.
+protocol models (it needs Debian's `rumur`). CI passed in 15 minutes on a clean clone of commit
+`1045f39` (six sign-off jobs, beside the ECO revision's `--record` run), whose files other
+than documents are the release's.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
