@@ -24,8 +24,7 @@ view                sign-off (release run)        what stays open
 (base)                                            own drop check passes in their place (Power)
 ``jarrah_msc``      ``SIGNOFF FAIL``              setup at the NoC port's 625 ps budget: four
 (I/O ECO revision)                                inputs miss at SS (Port budgets); the IR drop's
-                                                  ``tool:`` rows, as in the base; its recorded
-                                                  figures (``record``)
+                                                  ``tool:`` rows, as in the base
 =================== ============================= ==================================================
 
 Neither top is signed off. The base's only open rows are the command's IR figures, for which

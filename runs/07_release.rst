@@ -134,7 +134,17 @@ Three checks failed:
   (``signoff run signoff/jarrah_msc_eco.toml --record -j 7``, its own ``--out``) was started
   at 04:50 beside the top's second draw and was killed at 04:57 when the machine ran out of
   memory (exit 137) while two flat-timing sessions of the own checks were also loaded; the
-  second try, from 05:23, was still running at this commit.
+  second try, from commit ``963ba2a``, ran from 05:23 to 07:18 and wrote the revision's 16
+  figures to ``runs/signoff.csv``:
+
+  .. code-block:: text
+
+     FAIL  slack        35 of 36 items passed, 835 s
+     OPEN  ir           0 of 2 items passed, 2404 s
+     N/A   record       16 figures were written to runs/signoff.csv, not compared
+     SIGNOFF FAIL jarrah_msc_eco (not signed off): 28 passed; failed: slack; open: ir; not applicable: antenna, rebuilt, faults, record
+
+  With the pending rows and the record, the revision fails on the NoC inputs alone.
 
 The rest passed: the frozen ports, clock tree (its 521 new or moved sinks listed under the
 exceptions, no clock buffer or gate changed) and outline; slews at every corner (worst

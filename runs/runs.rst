@@ -76,6 +76,8 @@ release run (2cf9a3b)     top      sign-off     +46.5     0          +5.0     --
                                                                                                (``tool:`` rows)
 release run (2cf9a3b)     top ECO  sign-off     -68.4     -188.8     +6.1     --       0     SIGNOFF FAIL: slack
                                                                                                (row 25), ir, record
+ECO recorded (963ba2a)    top ECO  sign-off     -68.4     -188.8     +6.1     --       0     SIGNOFF FAIL: slack
+                                                                                               alone; ir open
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks

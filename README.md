@@ -90,9 +90,11 @@ cause:
   added after the release run (commit `963ba2a`), whose sign-off of it had therefore failed
   `ir` as well.
 - **I/O ECO revision, `record`**: `runs/signoff.csv` had no figures of the revision, so the
-  release run's `record` check failed on it. A whole sign-off of the revision with `--record`, which writes
-  them, was started after the release run; the first try was stopped by the machine running
-  out of memory beside other runs, and the second was still running at this commit.
+  release run's `record` check failed on it. A whole sign-off of the revision with `--record` after the release
+  run (from commit `963ba2a`, 05:23 to 07:18 UTC) wrote its 16 figures, which
+  `runs/signoff.csv` now holds, and ended `SIGNOFF FAIL` on slack alone (the NoC inputs above),
+  with ir open on its `tool:` rows; its first try had been stopped by the machine running out
+  of memory beside other runs. Closed for later runs.
 - **Top, hold buffers**: 13,650 of 93,932 standard cells, against an aim of about 6,000
   (65,771 of 142,919 before the closure); the floor was not derived. Most serve links inside a
   unit and between neighbouring units behind different clock gates, and scan links between
