@@ -1,5 +1,14 @@
 --- a/rtl/msc_link.v
 +++ b/rtl/msc_link.v
+@@ -3,7 +3,7 @@
+ // the lane head, or alone for a read miss. The two lanes take turns on mc_tx while a transmit
+ // credit is held, so two busy lanes give one line a cycle. Fills wait in a receive buffer of
+ // MC_RX_CREDITS lines and go to their slice as two beats with that slice's fill credit, and the
+-// receive credit goes back when the second beat has left.
++// receive credit goes back when the first beat leaves.
+ module msc_link #(
+   parameter MC_TX_CREDITS = 8,
+   parameter MC_RX_CREDITS = 2
 @@ -58,6 +58,31 @@
    integer k;
    genvar  e;
@@ -102,7 +111,21 @@
          entry_valid[write_pointer] <= 1'b1;
          write_pointer <= (write_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
        end
-@@ -275,6 +303,6 @@
+@@ -242,7 +270,12 @@
+       for (k = 0; k < 8; k = k + 1) begin
+         fill_valid_q[k] <= fill_load & (head_slice == k[2:0]);
+       end
+-      rx_credit <= fill_second;
++      // The receive credit goes back as the fill starts to leave its entry, one cycle before the
++      // entry is free: a fill sent on it lands a cycle later and is written into its entry one
++      // cycle after the entry's second beat was read. With the landing registers, returned
++      // after the second beat it would come 4 cycles after the fill, and a controller that
++      // registers the credit before it sends would keep the fill bus only 80% busy.
++      rx_credit <= fill_start;
+     end
+   end
+ 
+@@ -275,6 +308,6 @@
    assign fill_beat = fill_beat_q;
    assign fill_mshr = fill_mshr_q;
    assign fill_data = fill_data_q;
@@ -112,15 +135,17 @@
  endmodule
 --- a/tb/msc_controller_model.sv
 +++ b/tb/msc_controller_model.sv
-@@ -28,6 +28,7 @@
+@@ -28,7 +28,9 @@
    input  bit           hold_fills,
    input  int           hold_slice,          // fills to this slice wait, -1 for none
    input  int           credit_delay_max,
 +  input  int           credit_delay_fixed,  // every credit this many cycles after its flit, 0 for none
    input  bit           withhold_credits,
++  input  bit           rx_credit_registered,  // a receive credit is usable from the cycle after it comes
    input  bit           credits_after_fills,
    input  bit           checking,
-@@ -58,6 +59,12 @@
+   input  bit           verbose,
+@@ -58,6 +60,17 @@
    bit             fill_isolated;
    int             flit_count;
  
@@ -130,16 +155,28 @@
 +  int             credit_to_flit_min;
 +  int             credit_to_flit_max;
 +
++  // fills sent, and the cycles of the first and the last since the count was cleared
++  int             fills_counted;
++  longint         first_counted_fill;
++  longint         last_counted_fill;
++
    initial begin
      random = null;
      errors = 0;
-@@ -75,8 +82,16 @@
+@@ -75,8 +88,23 @@
      rx_credit_worst = 0;
      fill_isolated = 1'b0;
      flit_count = 0;
 +    clear_credit_stats();
++    clear_fill_count();
    end
  
++  function automatic void clear_fill_count();
++    fills_counted = 0;
++    first_counted_fill = -1;
++    last_counted_fill = -1;
++  endfunction
++
 +  function automatic void clear_credit_stats();
 +    starved_credit_cycle = -1;
 +    starved_credits = 0;
@@ -150,7 +187,7 @@
    function automatic void fail(string text);
      errors++;
      $display("ERROR: cycle %0d: controller: %s", cycle, text);
-@@ -118,7 +133,16 @@
+@@ -118,7 +146,16 @@
      flit_count++;
      if (ref_model.block_tx_credits <= 0) fail($sformatf("flit to line %h sent without a transmit credit", mc_tx_addr));
      else ref_model.block_tx_credits--;
@@ -168,7 +205,7 @@
      entry.cycle = cycle;
      entry.write = mc_tx_write;
      entry.line = mc_tx_addr;
-@@ -176,6 +200,7 @@
+@@ -176,6 +213,7 @@
      if (!rst_n) begin
        pending.delete();
        credit_due.delete();
@@ -176,7 +213,19 @@
        ref_model.block_tx_credits = MC_TX_CREDITS;
        ref_model.controller_rx_credits = MC_RX_CREDITS;
        ref_model.reads_at_controller = 0;
-@@ -208,6 +233,7 @@
+@@ -194,8 +232,9 @@
+       end
+       else if (mc_tx_valid !== 1'b0) fail("mc_tx_valid is unknown");
+       if (mc_rx_credit === 1'b1) begin
+-        ref_model.controller_rx_credits++;
+-        if (ref_model.controller_rx_credits > MC_RX_CREDITS) fail("mc_rx_credit returns more receive credits than were used");
++        if (!rx_credit_registered) ref_model.controller_rx_credits++;
++        if (ref_model.controller_rx_credits + (rx_credit_registered ? 1 : 0) > MC_RX_CREDITS)
++          fail("mc_rx_credit returns more receive credits than were used");
+         if (rx_credit_wait_from >= 0) begin
+           if (fill_isolated && cycle - rx_credit_wait_from > rx_credit_worst) rx_credit_worst = int'(cycle - rx_credit_wait_from);
+           rx_credit_wait_from = -1;
+@@ -208,6 +247,7 @@
            !(credits_after_fills && (pending.size() != 0 || ref_model.controller_rx_credits < MC_RX_CREDITS))) begin
          void'(credit_due.pop_front());
          mc_tx_credit <= 1'b1;
@@ -184,9 +233,24 @@
          ref_model.block_tx_credits++;
        end
  
+@@ -237,9 +277,14 @@
+           fill_isolated = (cycle - last_fill_cycle > 16) && ref_model.controller_rx_credits == MC_RX_CREDITS - 1;
+           rx_credit_wait_from = fill_isolated ? cycle : -1;
+           last_fill_cycle = cycle;
++          if (first_counted_fill < 0) first_counted_fill = cycle;
++          last_counted_fill = cycle;
++          fills_counted++;
+           pending.delete(choice);
+         end
+       end
++      // a registered credit: taken into the count after this cycle's choice, for the next cycle
++      if (rx_credit_registered && mc_rx_credit === 1'b1) ref_model.controller_rx_credits++;
+       ref_model.reads_at_controller = pending.size();
+       ref_model.credits_owed = credit_due.size();
+     end
 --- a/tb/jarrah_msc_tb.sv
 +++ b/tb/jarrah_msc_tb.sv
-@@ -7,8 +7,12 @@
+@@ -7,8 +7,14 @@
    localparam int ERROR_LIMIT = 20;
    localparam int HIT_LATENCY = 11;
    localparam int RELEASE_EDGES = 5;
@@ -194,30 +258,36 @@
 -  localparam int LATE_FILL_LAST_OFFSET = 6;
 +  localparam int LATE_FILL_FIRST_OFFSET = 0;
 +  localparam int LATE_FILL_LAST_OFFSET = 7;
-+  localparam int RX_CREDIT_CYCLES = 4;
++  localparam int RX_CREDIT_CYCLES = 3;
++  localparam int RATE_FILLS = 48;
++  localparam int RATE_SLACK = 6;
 +  localparam int CREDIT_TO_FLIT = 3;
 +  localparam int LATE_CREDIT_DELAY = 13;
 +  localparam int CREDIT_WINDOW = 640;
  
    // clock, resets and run options
    real        period_ns;
-@@ -128,6 +132,7 @@
+@@ -128,7 +134,9 @@
    bit  hold_fills;
    int  hold_slice;
    int  credit_delay_max;
 +  int  credit_delay_fixed;
    bit  withhold_credits;
++  bit  rx_credit_registered;
    bit  credits_after_fills;
    bit  checking;
-@@ -156,6 +161,7 @@
+   int  controller_errors;
+@@ -156,7 +164,9 @@
      .hold_fills          (hold_fills),
      .hold_slice          (hold_slice),
      .credit_delay_max    (credit_delay_max),
 +    .credit_delay_fixed  (credit_delay_fixed),
      .withhold_credits    (withhold_credits),
++    .rx_credit_registered (rx_credit_registered),
      .credits_after_fills (credits_after_fills),
      .checking            (checking),
-@@ -355,7 +361,11 @@
+     .verbose             (verbose),
+@@ -355,7 +365,11 @@
      if (in_window(core_fall_cycle, core_rise_cycle, start)) begin
        expect_low(noc_req_ready, "noc_req_ready", "core", core_fall_cycle, core_rise_cycle);
        expect_low(noc_rsp_valid, "noc_rsp_valid", "core", core_fall_cycle, core_rise_cycle);
@@ -229,15 +299,17 @@
        expect_low(mc_rx_credit, "mc_rx_credit", "core", core_fall_cycle, core_rise_cycle);
      end
      if (core_rise_cycle > core_fall_cycle && cycle == core_rise_cycle + 3 && noc_req_ready !== 1'b1)
-@@ -812,6 +822,7 @@
+@@ -812,7 +826,9 @@
        hold_fills = 1'b0;
        hold_slice = -1;
        credit_delay_max = 1;
 +      credit_delay_fixed = 0;
        withhold_credits = 1'b0;
++      rx_credit_registered = 1'b0;
        credits_after_fills = 1'b0;
        request_gap_percent = 0;
-@@ -892,8 +903,9 @@
+       rsp_ready_percent = 100;
+@@ -892,8 +908,9 @@
          if (flit_index(mark, 1'b0, line) < 0) fail($sformatf("read miss of line %h sent no read request", line));
          measure_read_hit(line, latency);
        end
@@ -249,7 +321,7 @@
        $display("receive credit of a lone fill back within %0d cycles of the fill", controller.rx_credit_worst);
  
        // full-line writes, and the same line back to back with no stall
-@@ -1231,7 +1243,7 @@
+@@ -1231,7 +1248,7 @@
      endtask
  
      // A read of A misses, and a write of A (D1) waits for its fill, which comes in cycle F. A
@@ -258,7 +330,7 @@
      // one of them it is in S0 while the fill is in S1. D2 must win, in the cache and in memory.
      task wait_order_case();
        line_addr_t fillers[4];
-@@ -1241,7 +1253,7 @@
+@@ -1241,7 +1258,7 @@
  
        wait_quiet(16, 2000, "before a core reset");
        core_reset_pulse();
@@ -267,7 +339,7 @@
          start = cycle + 4;
          hold_fills = 1'b1;
          accept_cycles.delete();
-@@ -1814,7 +1826,7 @@
+@@ -1814,7 +1831,7 @@
      // A read of line A misses and its fill is held when a core reset comes. The
      // held fill is then sent anyway in cycle F after the reset, while a read of line B, the first
      // miss of slice 4 after the reset, is accepted in cycle F + offset and takes the same MSHR.
@@ -276,18 +348,53 @@
      // B's allocation between the late fill's first-beat check and its completion, so only the
      // first-beat check can drop it.
      task late_fill_sweep();
-@@ -1870,6 +1882,7 @@
+@@ -1870,6 +1887,8 @@
        longint accepted_before;
        longint low_before;
  
 +      late_credit_loop();
++      registered_rx_credit_rate();
        make_conflict_pool(6, 3'd2, 3'd7, 4'd3, 4'd4);
        background_write_percent = 60;
        background = 1'b1;
-@@ -1919,6 +1932,57 @@
+@@ -1919,6 +1938,91 @@
        check_counters("flow run");
      endtask
  
++    // A controller that registers each receive credit before it sends on it. Reads in every
++    // slice in turn wait at the controller, then go back oldest first: with credits returned as
++    // each fill starts to leave, the two credits keep the fill bus full, one fill every 2 cycles.
++    // A write into a receive entry that still held a fill would lose a line, which the reference
++    // model sees in the responses.
++    task registered_rx_credit_rate();
++      bit [26:0] row;
++      int        span;
++      int        limit;
++
++      row = fresh_row(3'd6);
++      rx_credit_registered = 1'b1;
++      fill_order = 2;
++      hold_fills = 1'b1;
++      for (int k = 0; k < RATE_FILLS / 8; k++)
++        for (int slice = 0; slice < 8; slice++) request_read(line_at(row, 3'(slice), 4'(k)));
++      wait_reads_at_controller(RATE_FILLS, 2000, "reads in every slice for the fill rate");
++      wait_cycles(fill_delay_max + 2);
++      controller.clear_fill_count();
++      hold_fills = 1'b0;
++      wait_responses(2000, "fills with registered receive credits");
++      span = int'(controller.last_counted_fill - controller.first_counted_fill);
++      limit = 2 * (RATE_FILLS - 1) + RATE_SLACK;
++      $display("registered receive credits: %0d fills in %0d cycles from the first to the last",
++               controller.fills_counted, span);
++      if (controller.fills_counted != RATE_FILLS)
++        fail($sformatf("%0d fills went with registered receive credits, expected %0d", controller.fills_counted, RATE_FILLS));
++      else if (span > limit)
++        fail($sformatf("%0d fills took %0d cycles with registered receive credits, expected at most %0d (one every 2 cycles)",
++                       RATE_FILLS, span, limit));
++      set_benign();
++      wait_quiet(16, 3000, "after the registered receive credits");
++    endtask
++
 +    // Every transmit credit comes back LATE_CREDIT_DELAY cycles after its flit, while write
 +    // misses over dirty lines keep both lanes full. The block then spends its credits and waits,
 +    // so the link carries MC_TX_CREDITS flits a loop of LATE_CREDIT_DELAY + CREDIT_TO_FLIT cycles,

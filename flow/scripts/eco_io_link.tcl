@@ -642,6 +642,21 @@ $write_gate setLocation {*}[$write_flop getLocation]
 $write_gate setPlacementStatus PLACED
 lappend ::eco_rewired_nets [[[$write_flop findITerm CLK] getNet] getName]
 [$write_flop findITerm CLK] disconnect
+
+# The receive credit goes back as a fill starts to leave its entry (design review row 28):
+# rx_credit takes fill_second's D, which is fill_start while out of reset, and the gates of its
+# old D go when nothing else reads them.
+set credit_flop [link_flop rx_credit]
+set second_flop [link_flop fill_second]
+set credit_old_d [[$credit_flop findITerm D] getNet]
+set credit_new_d [[$second_flop findITerm D] getNet]
+[$credit_flop findITerm D] disconnect
+[$credit_flop findITerm D] connect $credit_new_d
+lappend ::eco_rewired_nets [$credit_new_d getName] [$credit_old_d getName]
+set driver [$credit_old_d getFirstOutput]
+if {$driver ne "NULL" && [llength [$credit_old_d getITerms]] == 1 && ![llength [$credit_old_d getBTerms]]} {
+  sweep [$driver getInst]
+}
 utl::info FLW 958 "eco_io_link: link outputs from their flops; [llength $::eco_swept] buffers and gates of the old east-edge ports swept"
 
 # Each register on the nearest ungated leaf that has room, placed at the leaf's buffer so that
