@@ -255,10 +255,16 @@ and timed on the base layout's sign-off extraction.
        and two credits give 80% of the fill bus. The bench's controller answers within the
        cycle and hides it.
      - medium
-     - Open. Proposed: return the credit at the fill's start (3 cycles, as in the base); the
-       entry is free by the time a fill sent on that credit is written.
-     - a bench controller that samples the credit on the rising edge, with full fill rate
-       and no write to a valid entry
+     - Fixed in the ECO's patch: the credit goes back from ``fill_start`` (3 cycles, as in
+       the base); the entry is free by the time a fill sent on that credit is written. The
+       bench's controller model counts the credit a cycle after it samples it
+       (``rx_credit_registered``), and the flow test ``registered_rx_credit_rate`` sends 48
+       fills over the eight slices, held and released oldest first: 94 cycles with the fix,
+       117 on the unfixed patch, where the test fails (limit 100). A fill written over an
+       entry still being read would return wrong read data, which the bench's reference
+       model compares on every response; the test has no assertion of its own on the entry.
+     - ``make eco-bench`` (flow test ``registered_rx_credit_rate``); equivalence and the
+       ECO's whole sign-off on its layout
    * - 29
      - The ECO's sign-off keeps the clock tree frozen, which counts its sinks, while the
        ECO adds 520 landing registers to existing leaves.

@@ -129,14 +129,17 @@ which leaves no time for logic behind it in the same cycle. Each input is theref
 where its crossing lands, before any use, and each output comes straight from a flop. The
 address, tag and data already did, and the valid, the write flag and the receive credit now
 leave their flops without the gate on the reset that followed them. The inputs reach the logic
-one cycle later, and the outputs leave in the same cycle as in the base. These figures change:
+one cycle later, and the outputs leave in the same cycle as in the base. The receive credit
+goes back as a fill's first beat leaves its entry for the slices instead of after its second
+beat, which keeps it at most 3 cycles after the fill, as in the base: the entry is written
+again no earlier than the beat after that. These figures change:
 
 ============================================ ============= =============
 figure                                       base          ECO
 ============================================ ============= =============
 fill to first beat, slices 2, 3, 6 and 7     2 cycles      3 cycles
 fill to first beat, slices 0, 1, 4 and 5     3 cycles      4 cycles
-fill to its receive credit, fill bus free    at most 3     at most 4
+fill to its receive credit, fill bus free    at most 3     at most 3
 transmit credit to the flit it carries       2 cycles      3 cycles
 transmit credits, receive credits            8, 2          8, 2
 valid, write and credit outputs low from     ``E2``        ``E3``
@@ -147,8 +150,10 @@ transmit credit that the controller returns k cycles after its flit can therefor
 another flit k + 3 cycles after the first, so the 8 credits keep one flit a cycle for k up to
 5 (6 in the base). With a controller that returns each credit in the cycle after its flit the
 loop is 4 cycles. Two receive credits keep the fill bus busy, at one fill every 2 cycles, when
-the controller sends a fill in the cycle in which the credit comes back. The counts are
-therefore those of the base.
+the controller sends a fill in the cycle in which the credit comes back, and also when it
+registers the credit and sends one cycle later (the flow test ``registered_rx_credit_rate``:
+48 fills over the eight slices in 94 cycles, against 117 with the credit after the second
+beat). The counts are therefore those of the base.
 
 In a core reset, ``mc_tx_valid``, ``mc_tx_write`` and ``mc_rx_credit`` may be high in the cycle
 after ``E2``. The controller's end has been in reset since before ``E1`` and takes nothing

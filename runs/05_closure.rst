@@ -454,6 +454,24 @@ commit 8abeaca, so that the tree stays that of the signed-off layouts. The next 
 them again with that part of the spine cleared for the link: the base's own cells there, and
 the 75 gate copies' enable tree, which spreads along the spine, are the first to look at.
 
+The ECO on the base of commit 08703ae, rebuilt
+----------------------------------------------
+
+On 2026-12-22 the base of commit 08703ae was rebuilt (commit cdeeab4 with commit 8abeaca
+reverted, four threads) and the ECO's layout stage of commit cdeeab4 run on it. It stopped as
+before, with the same 2,779 violations (``6_eco_io_drc_0.rpt``). Read by location, 2,634 lie
+within x = 620 to 660 um, y = 240 to 270 um, on M2 to M6 (M4 800, M2 722, M3 327, M6 290, M5
+265); over all 2,779, 782 of the nets that the report names as sources are the ECO's own
+(landing registers' outputs and the landing nets). The ECO hangs each landing register on the nearest ungated clock leaf that has
+room and packs a leaf's registers around its buffer. On this base the tree's ungated leaves of
+column 2 end in buffers at x = 600 to 649 um, y = 248 to 279 um, and six of them, at x = 614
+to 649 um, took 252 of the 520 registers (40 to 46 each); on the release base the same leaves
+lie at x = 464 to 648 um and the registers spread over eight leaves of column 2 and six of
+column 3 (x = 739 to 849 um). Read this way, the violations come from the ECO's packing on
+this tree as much as from the base's spine; no layout has tested that reading yet. The next attempt caps the registers that the
+ECO puts within an area as well as on a leaf, and is judged at the ECO's global route. It was
+not run in this session.
+
 Whole sign-offs of the layouts of commit 068e913
 ------------------------------------------------
 

@@ -259,3 +259,41 @@ A ``make signoff`` on a clean clone of commit ``71747b1`` (2026-12-21, from 22:3
 the same verdicts and figures for the slice and the base top, and was cut short by a restart
 of the machine while the ECO revision's sign-off was running; its build folder and logs were
 lost with the machine, so its figures are not used here.
+
+After the release: the receive credit of the ECO revision (commit 0bf679b)
+---------------------------------------------------------------------------
+
+Design review row 28: with the landing register a fill returned its receive credit 4 cycles
+after it, so a controller that registers the credit would send the next fill 5 cycles after
+the first. Commit ``0bf679b`` returns the credit from ``fill_start`` in the ECO's patch, and the
+ECO's layout stage moves the credit flop's D onto the net of ``fill_second``'s D, which carries
+``fill_start`` while out of reset. The bench's controller model can count the credit one
+cycle after it samples it, and the flow test ``registered_rx_credit_rate`` sends 48 reads that
+miss, round robin over the slices, holds their fills and releases them oldest first, and
+fails if the fills take more than 2 x 47 + 6 cycles. In the simulator (``+test=flow``): 94
+cycles on the patched RTL, a pass; 117 cycles on the patch of the release, a fail.
+
+The whole tree was rebuilt from commit ``0bf679b`` on four threads in a build folder of its
+own, and these were run on it:
+
+.. code-block:: text
+
+   make eco-bench
+   PASS  design       14 of 14 items passed, 49 s
+   PASS  bench        15 of 15 items passed, 88 s
+   figures: bench_read_hit_cycles=11 bench_accepted_per_kcycle=1000 bench_writebacks_per_kcycle=1000
+
+   signoff run signoff/jarrah_msc_eco.toml --only equiv,frozen -j 4
+   PASS  equiv        6 of 6 items passed, 154 s
+           note: clock_tree: frozen.except allows 521 changes
+
+   signoff run signoff/msc_slice.toml --record -j 10
+   SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   eco_io: added or moved  7.70% (limit 20%): 5,753 added, 1,481 moved of 93,940
+
+The slice's 15 recorded figures repeat ``runs/signoff.csv`` exactly. The ECO's layout adds 7
+instances more than the release's (the credit's gates). No whole sign-off of the base or of the
+ECO revision ran on this commit's layouts: the session's time ran out before the 2 h 20 min
+that the two take in sequence, so the ECO revision's slack, DRC, LVS and timing on this layout
+are not known, and row 28 stays open in the README until that run.

@@ -32,6 +32,26 @@ What is signed off and what is not:
   figures). Every other check passed, DRC, LVS, equivalence, the frozen clock tree, ports and
   outline, and the slews at every corner included.
 
+### After release 1.0: commit `0bf679b`
+
+Commit `0bf679b` changes the ECO revision only: its patch returns the link's receive credit as
+a fill starts to leave its entry (design review row 28, below), and its layout stage moves the
+credit flop's input to match. On a rebuild of that commit (slice, base and ECO on four threads,
+2026-12-22, build folder of its own) the following were run, and nothing else:
+
+- `make eco-bench`: design and bench passed on the patched copy (11 cycles to the first
+  read-hit beat, 1,000 requests and 1,000 writeback flits per 1,000 cycles);
+- `signoff run` of the revision with `--only equiv,frozen` on the rebuilt ECO layout: both
+  passed (521 frozen-tree exceptions allowed, as before);
+- a whole sign-off of `msc_slice` with `--record`: `SIGNOFF PASS`, 28 checks, and its 15
+  figures repeat those in `runs/signoff.csv` exactly;
+- the ECO's own report on the rebuilt layout: 5,753 instances added and 1,481 moved of 93,940
+  (7.70%, limit 20%).
+
+No whole sign-off of the base or of the ECO revision has run on the layouts of `0bf679b`, so
+the table below and the signed-off status above remain those of the release run of
+`2cf9a3b`; the ECO revision's figures in it are of the layout before the row 28 change.
+
 | target | limit | slice | top, base | top, ECO revision |
 |---|---|---|---|---|
 | setup at SS 0.63 V 100 C, clock 1.25 ns | slack at least 0 | +87.3 ps | +46.5 ps | -68.4 ps (4 NoC input ends, below) |
@@ -77,8 +97,11 @@ cause:
   slice hash taken from the registered address, the NoC port timed at 625 ps in the base's
   layout mode), whose ECO routing then stopped with 2,779 violations in the spine at x = 620
   to 660 um, so the changes were reverted; nine layouts were tried (runs/05_closure.rst).
-  Next: those changes with the spine east of x = 600 um cleared for the link's crossing of the
-  cut. The chip can take the revision with `noc_rsp_ready` at 556 ps and `noc_req_addr[23]`
+  A rebuild of those changes (2026-12-22) repeated the 2,779 violations; 2,634 of them lie
+  within x = 620 to 660 um, y = 240 to 270 um, where the ECO packs 252 landing registers
+  around six ungated leaf buffers that this base's tree puts at x = 614 to 649 um
+  (runs/05_closure.rst). Next: those changes with the ECO's leaf choice capped by area as
+  well as by slew, judged at the ECO's global route. The chip can take the revision with `noc_rsp_ready` at 556 ps and `noc_req_addr[23]`
   at 584 ps (doc/integration.rst).
 - **Top, IR drop, both revisions** (`tool:` rows in `signoff/pending`; the base is
   `SIGNOFF OPEN` on them alone): the command puts each slice's whole current (about 150 mA) on
@@ -103,10 +126,12 @@ cause:
   the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
   reads a block's hold worse than the block alone; the chains are still stitched by location,
   not by clock leaf.
-- **Receive credit in the ECO revision** (design review row 28): a fill returns its receive
-  credit 4 cycles after it starts, so a controller that registers the credit gets 80% of the
-  fill bus; the bench's controller answers within the cycle and hides it. Neither the
-  proposed fix nor its bench case has been written.
+- **Receive credit in the ECO revision** (design review row 28): fixed in the ECO's patch
+  (commit `0bf679b`): the credit goes back 3 cycles after the fill, as in the base, and the
+  bench's flow test `registered_rx_credit_rate`, with a controller that counts the credit a
+  cycle after sampling it, takes 94 cycles for 48 fills (117, and a fail, on the unfixed
+  patch). Open until a whole sign-off of the ECO revision runs on that layout; equivalence and
+  the frozen tree have passed on it.
 - **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
   1 as seen by the clean event), which differs only after a one-cycle core reset that the
   interface rules out.
