@@ -293,7 +293,7 @@ own, and these were run on it:
    eco_io: added or moved  7.70% (limit 20%): 5,753 added, 1,481 moved of 93,940
 
 The slice's 15 recorded figures repeat ``runs/signoff.csv`` exactly. The ECO's layout adds 7
-instances more than the release's (the credit's gates). No whole sign-off of the base or of the
+instances more than the release's; which ones was not read. No whole sign-off of the base or of the
 ECO revision ran on this commit's layouts: the session's time ran out before the 2 h 20 min
 that the two take in sequence, so the ECO revision's slack, DRC, LVS and timing on this layout
 are not known, and row 28 stays open in the README until that run.
