@@ -62,7 +62,8 @@ synth-top-early: $(TOP_WORK)/synth_early/jarrah_msc.v
 ci-floorplan: check-floorplan-slice
 
 # Every level from a clean checkout to GDS, then the sign-off command on each, slice first, the
-# I/O ECO revision after the base, and the project's own checks on the final layouts.
+# I/O ECO revision after the base, and the project's own checks on the final layouts of both
+# revisions.
 # Each step runs even when an earlier one failed, and the target fails if any did.
 # The steps' make is named through a variable of its own: a recipe line that names $(MAKE)
 # runs under make -n as well, and this one would start every sign-off run.
@@ -77,4 +78,5 @@ signoff:
 	$(SIGNOFF_STEP_MAKE) finish-top-eco || status=1; \
 	$(SIGNOFF) run signoff/jarrah_msc_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/jarrah_msc_eco || status=1; \
 	$(SIGNOFF_STEP_MAKE) checks CHECK_STAGE=6_final || status=1; \
+	$(SIGNOFF_STEP_MAKE) checks-eco || status=1; \
 	exit $$status

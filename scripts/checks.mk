@@ -160,6 +160,29 @@ check-ir-top:
 check-ir-top-bad:
 	$(call check_run,ir_top_bad,$(IR_TOP) --thin-m7,ir_top)
 
+# The I/O ECO revision's own checks, on its final layout: scan shift through the chains that
+# hold the landing registers, four-state reset on the patched RTL, flat timing and the top's IR
+# share. The ECO stage's netlist, DEF and chains and the ECO sign-off's extraction and power
+# stand in for the base's; the slice's are the same. Its reports go to their own folder.
+ECO_CHECKS_WORK = $(BUILD)/checks_eco
+ECO_FOUR_STATE_FILES = $(ECO_RTL_FILES) $(sort $(wildcard sram/*.v)) \
+                       $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/four_state.sv
+
+.PHONY: checks-eco check-four-state-eco
+
+ECO_CHECKS_MAKE = $(MAKE)
+
+checks-eco: check-four-state-eco
+	$(ECO_CHECKS_MAKE) --no-print-directory check-scan-top check-flat-timing check-ir-top \
+	  CHECKS_WORK=$(ECO_CHECKS_WORK) CHECK_TOP_NETLIST=$(TOP_ECO_FINAL)/jarrah_msc.v \
+	  CHECK_TOP_DEF=$(TOP_ECO_FINAL)/jarrah_msc.def CHECK_TOP_CHAINS=$(TOP_ECO_FINAL)/scan_chains.txt \
+	  CHECK_TOP_PARASITICS=$(BUILD)/signoff/jarrah_msc_eco/parasitics \
+	  CHECK_TOP_POWER=$(BUILD)/signoff/jarrah_msc_eco/power/instances.tsv
+
+check-four-state-eco: CHECKS_WORK = $(ECO_CHECKS_WORK)
+check-four-state-eco: $(ECO_SRC)/.patched
+	$(call check_run,four_state_eco,$(FOUR_STATE_SIM) --top four_state_top_tb $(ECO_FOUR_STATE_FILES),four_state)
+
 # Port paths of a layout under the I/O ECO's constraints, setup at SS and hold at FF
 # The report fails unless the worst path of each port group carries the budget named here. On
 # the base layout it shows what the ECO must close. It is not part of checks, and its inputs
