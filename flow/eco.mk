@@ -14,11 +14,23 @@ TOP_ECO_FINAL   := $(TOP_ECO_WORK)/final
 TOP_ECO_SDC     := constraints/jarrah_msc_eco.sdc
 TOP_ECO_FLOW     = $(LAYOUT_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ECO_WORK)) \
                    FLOW_VARIANT=eco SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SDC_FILE=$(abspath $(TOP_ECO_SDC)) \
-                   ECO_SPACING_WINDOW=$(ECO_SPACING_WINDOW)
+                   ECO_SPACING_WINDOW=$(ECO_SPACING_WINDOW) ECO_AREA_WINDOW=$(ECO_AREA_WINDOW) \
+                   ECO_AREA_REGISTERS=$(ECO_AREA_REGISTERS) $(if $(ECO_STOP),ECO_STOP=$(ECO_STOP))
 
 # Half-width, in um, of the M7 window in which a crossing flanked by neighbours one track away
 # is routed again on a free track (eco_io.tcl)
 ECO_SPACING_WINDOW ?= 3
+
+# With ECO_AREA_REGISTERS above 0, the link registers on the clock leaves whose buffers lie
+# within ECO_AREA_WINDOW um of a leaf's buffer, in x and in y, number at most that many
+# (eco_io_link.tcl). Off by default: the tenth attempt at review row 25 ran with 20 and 64 on
+# another base (runs/05_closure.rst).
+ECO_AREA_WINDOW ?= 20
+ECO_AREA_REGISTERS ?= 0
+
+# ECO_STOP=route stops the stage after the link edits' global route and writes that database
+# (6_1_eco_global_route.odb), so that a change can be judged before detailed routing
+ECO_STOP ?=
 
 # The base's database and stitch report, read and never written
 TOP_ECO_BASE_ODB    := $(TOP_RESULTS)/6_final.odb
@@ -44,8 +56,16 @@ $(TOP_ECO_WORK)/synth/jarrah_msc.v: $(TOP_ECO_WORK)/synth.key
 	  || { tail -20 $(TOP_ECO_LOGS)/1_1_synthesis.log; exit 1; }
 
 # The link's pins, crossings and registers on the base's final database, routed and repaired
+# The stage's options are part of its key, so that a change of them runs it again:
+# $(call stage_key_options,FILES,OPTIONS)
+define stage_key_options
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "options $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
 $(TOP_ECO_WORK)/io.key: $(TOP_WORK)/finish.key $(TOP_ECO_WORK)/synth.key FORCE
-	$(call stage_key,$(TOP_ECO_IO_INPUTS))
+	$(call stage_key_options,$(TOP_ECO_IO_INPUTS),ECO_SPACING_WINDOW=$(ECO_SPACING_WINDOW) ECO_AREA_WINDOW=$(ECO_AREA_WINDOW) ECO_AREA_REGISTERS=$(ECO_AREA_REGISTERS) ECO_STOP=$(ECO_STOP))
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_FINAL)/jarrah_msc.def $(TOP_ECO_WORK)/synth/jarrah_msc.v $(TOP_ECO_WORK)/io.key
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS)

@@ -259,6 +259,11 @@ eco_legalize [eco_changed $base_cells]
 set touched [eco_unroute $base_cells $base_pins]
 utl::info FLW 961 "eco_io: $touched nets of the link edits routed again"
 global_route -end_incremental
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "route"} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_global_route.odb
+  utl::info FLW 963 "eco_io: stopped after the link edits' global route (ECO_STOP=route)"
+  exit
+}
 
 # The crossings take their M7 spacing rule only now, for detailed routing. Global routing
 # charges a crossing on the rule two whole tracks in every gcell column (0.57 um, 8 or 9 M7

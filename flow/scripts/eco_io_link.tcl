@@ -713,10 +713,30 @@ dict for {name leaf} $leaves {
     dict set caps $name 64
   }
 }
+# With ECO_AREA_REGISTERS above 0, the registers are also held to at most that many on the
+# leaves whose buffers lie within ECO_AREA_WINDOW um of a leaf's buffer in x and in y, so that
+# they don't all go to the few leaves nearest the landing buffers (runs/05_closure.rst, the
+# tenth attempt). At 0, the default, only the leaves' own caps apply.
+set area_window [expr {round($::env(ECO_AREA_WINDOW) * $dbu)}]
+set area_cap $::env(ECO_AREA_REGISTERS)
+set neighbours {}
+dict for {name leaf} $leaves {
+  lassign [[lindex $leaf 2] getLocation] leaf_x leaf_y
+  set near {}
+  dict for {other other_leaf} $leaves {
+    lassign [[lindex $other_leaf 2] getLocation] other_x other_y
+    if {abs($other_x - $leaf_x) <= $area_window && abs($other_y - $leaf_y) <= $area_window} {
+      lappend near $other
+    }
+  }
+  dict set neighbours $name $near
+}
 for {set round 1} {1} {incr round} {
   set loads {}
+  set area {}
   dict for {name leaf} $leaves {
     dict set loads $name [lindex $leaf 1]
+    dict set area $name 0
   }
   set joined {}
   set members {}
@@ -725,6 +745,7 @@ for {set round 1} {1} {incr round} {
     set best {}
     dict for {name leaf} $leaves {
       if {[dict get $loads $name] >= [dict get $caps $name]} continue
+      if {$area_cap > 0 && [dict get $area $name] >= $area_cap} continue
       lassign [[lindex $leaf 2] getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
@@ -743,6 +764,9 @@ for {set round 1} {1} {incr round} {
     $clock connect $net
     dict incr loads $name
     dict incr joined $name
+    foreach other [dict get $neighbours $name] {
+      dict incr area $other
+    }
     if {$flop ne $write_flop} {
       dict lappend members $name $flop
     }
