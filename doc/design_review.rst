@@ -223,7 +223,11 @@ and timed on the base layout's sign-off extraction.
        ingress register. The ECO's routing failed on that base in the spine at x = 620 to
        660 um, so the changes were reverted (commit 8abeaca). Open: the release run's whole
        sign-off of the ECO revision reads -68.4 ps at SS on four NoC input ends
-       (runs/07_release.rst).
+       (runs/07_release.rst). A tenth attempt took the reverted changes again with the
+       ECO's landing registers capped by area as well as by leaf: the ECO routed clean on
+       that base, and sign-off's slack check read -22.9 ps at SS on 19 NoC input ends (the
+       flow's extraction +10.9 ps), with three link crossings over the slew limit
+       (runs/05_closure.rst, tenth attempt). Not taken into the base.
      - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
        above 0 at SS)
    * - 26

@@ -468,9 +468,72 @@ column 2 end in buffers at x = 600 to 649 um, y = 248 to 279 um, and six of them
 to 649 um, took 252 of the 520 registers (40 to 46 each); on the release base the same leaves
 lie at x = 464 to 648 um and the registers spread over eight leaves of column 2 and six of
 column 3 (x = 739 to 849 um). Read this way, the violations come from the ECO's packing on
-this tree as much as from the base's spine; no layout has tested that reading yet. The next attempt caps the registers that the
-ECO puts within an area as well as on a leaf, and is judged at the ECO's global route. It was
-not run in this session.
+this tree as much as from the base's spine; no layout had tested that reading yet. The tenth
+attempt, below, tests it.
+
+Tenth attempt: the landing registers capped by area
+---------------------------------------------------
+
+On 2026-12-22 the base of commit 08703ae was rebuilt again (commit 77bf7a9 with commit 8abeaca
+reverted, four threads), and the ECO's layout stage of commit 77bf7a9 run on it with
+``ECO_AREA_WINDOW=20 ECO_AREA_REGISTERS=64``: besides its own cap, a leaf takes no register
+once the leaves whose buffers lie within 20 um of its buffer, in x and in y, hold 64 of them.
+The reading was judged first at the ECO's global route (``ECO_STOP=route``), against the same
+stage without the cap on the same base:
+
+.. code-block:: text
+
+   without the cap:
+   [INFO GRT-0752] Incremental routing of 5354 nets left an overflow of 7860. Rerouting them with the nets around the congestion, in up to 3 passes.
+   [INFO GRT-9010] 3037 gcell edges exceed the adjusted capacity by 3136 tracks; all have free tracks.
+   with the cap:
+   [INFO GRT-0752] Incremental routing of 5410 nets left an overflow of 6412. Rerouting them with the nets around the congestion, in up to 50 passes.
+   [INFO GRT-9010] 1173 gcell edges exceed the adjusted capacity by 1199 tracks; all have free tracks.
+
+Counted in 20 um bins by the registers' placed origin on those global-route databases, x = 620
+to 660 um, y = 240 to 280 um holds 177 of the 520 registers without the cap and 108 with it;
+with the cap 16 leaves take registers (12 to 52 each), and the registers lie in bins from
+x = 440 to 880 um. Routed in full, the stage converged
+where it had stopped before: the link edits' first route went from 30,965 violations to 0,
+and every later route ended at 0. The ECO's own report: 5,410 instances added and 1,503 moved
+of the base's 100,052 (6.91%), the clock tree and the slices unchanged. So the spine's
+violations came from the ECO's packing of registers on this tree, and the cap clears them.
+
+What it left, read by ``signoff run`` of the revision with ``--only slack,electrical`` on that
+layout (four jobs, its own ``--out``):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 427 s
+           fail slew/func/SS: 9 pins over; worst load_slew56281/A 0.407 ns (at most 0.32), load_slew69372/A 0.3889 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 428 s
+           fail setup/func/SS: -0.022916 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1_1/ENA; 19 of 40310 endpoints miss, by 0.1445 ns in all
+           fail output_setup/func/SS: -0.030002 ns (at least 0), u_link.tx_data[83]$_DFF_P_/QN to mc_tx_data[83]; 1 of 1120 endpoints miss, by 0.03 ns in all
+
+The nine slew pins are the far ends of link crossings over the south slice row that the
+router left one track from a neighbour on each side (the stage reported 8 such crossings, 4
+with no free track within its 3 um window, and 9 left after it). The same stage with
+``ECO_SPACING_WINDOW=6`` left 3 (two input crossings at x = 662.5 um with no free track within
+6 um, and ``link_launch_net_842``, moved 5.4 um from its pins), the flow's timer read -0.3 ps,
+and sign-off's:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 384 s
+           fail slew/func/SS: 3 pins over; worst load_slew57301/A 0.41 ns (at most 0.32), link_landing_326/A 0.3622 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 385 s
+           fail setup/func/SS: -0.02291 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1_1/ENA; 19 of 40310 endpoints miss, by 0.1444 ns in all
+
+The link outputs met 600 ps there. The NoC inputs are the base's paths, which the ECO does not
+touch: the gate copy's clock arrives at 925 ps against the budgets' reference register at
+1,138 ps (213 ps early, against about 280 ps on the release base), the crossing from the pin
+takes 187 ps to its landing buffer's output and the logic behind it 153 ps. The flow's
+extraction read +10.9 ps on this base at 625 ps; sign-off reads -22.9 ps, so the base's
+layout-mode timing of the NoC port needs a margin of at least 23 ps over the flow's reading.
+Best figure of this attempt: -22.9 ps at SS on 19 NoC input ends (against -68.4 ps on 4 ends
+of the release layouts). Neither layout was signed off whole; the other checks were not run
+on them. Next: the base's layout mode at 625 ps less that margin, and the crossing spacing
+step run until no crossing is left between two neighbours.
 
 Whole sign-offs of the layouts of commit 068e913
 ------------------------------------------------
