@@ -489,6 +489,9 @@ stage without the cap on the same base:
    with the cap:
    [INFO GRT-0752] Incremental routing of 5410 nets left an overflow of 6412. Rerouting them with the nets around the congestion, in up to 50 passes.
    [INFO GRT-9010] 1173 gcell edges exceed the adjusted capacity by 1199 tracks; all have free tracks.
+   the release base (commit 77bf7a9 as it stands, the same stage without the cap), for reference:
+   [INFO GRT-0752] Incremental routing of 6081 nets left an overflow of 3074. Rerouting them with the nets around the congestion, in up to 3 passes.
+   [INFO GRT-9010] 738 gcell edges exceed the adjusted capacity by 763 tracks; all have free tracks.
 
 Counted in 20 um bins by the registers' placed origin on those global-route databases, x = 620
 to 660 um, y = 240 to 280 um holds 177 of the 520 registers without the cap and 108 with it;
@@ -532,8 +535,17 @@ extraction read +10.9 ps on this base at 625 ps; sign-off reads -22.9 ps, so the
 layout-mode timing of the NoC port needs a margin of at least 23 ps over the flow's reading.
 Best figure of this attempt: -22.9 ps at SS on 19 NoC input ends (against -68.4 ps on 4 ends
 of the release layouts). Neither layout was signed off whole; the other checks were not run
-on them. Next: the base's layout mode at 625 ps less that margin, and the crossing spacing
-step run until no crossing is left between two neighbours.
+on them.
+
+An eleventh layout took the same base with its layout mode timing the NoC port at 660 ps
+(625 ps and a 35 ps margin; a change to ``constraints/jarrah_msc.sdc`` that was not
+committed), and the ECO with the cap and ``ECO_SPACING_WINDOW=6``. The base's timing ECO
+ended at -93.3 ps against 660 ps on the flow's extraction (its first repair's worst end an
+ingress register, ``u_noc_ingress.skid_request[159]``), and the ECO's first routing of the link
+edits stopped with 13 violations after four routes (``FLW-0969``). It was not pursued, and the
+paths behind the -93.3 ps were not read. Next: the crossing spacing step run until no crossing
+is left between two neighbours, and a cause for the 33 ps between the flow's reading of the
+head-gate paths and sign-off's, before the base takes these changes.
 
 Whole sign-offs of the layouts of commit 068e913
 ------------------------------------------------
