@@ -312,13 +312,23 @@ proc eco_round {round} {
 
 # Up to three rounds, while hold misses or setup still gains
 # The NoC inputs and link outputs that miss at the ECO's budgets are design faults, which
-# repair can't close, so a round that gains under 2 ps of setup ends the repair.
+# repair can't close, so a round that gains under 2 ps of setup ends the repair, unless its
+# routing left slew or capacitance over the limits: on the layout of commit e6ac6ab the second
+# round's routing took a new repair buffer's 29 um net through M7 and back, the flow read
+# 408 ps at its load, and the repair ended there (runs/07_release.rst).
+proc eco_electrical {label} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 975 "eco_io: $label, $slew pins over the slew limit, $capacitance over the capacitance limit"
+  return [expr {$slew + $capacitance}]
+}
 set setup [sta::worst_slack_cmd max]
 foreach round {1 2 3} {
   eco_round $round
   set gain [sta::time_sta_ui [expr {[sta::worst_slack_cmd max] - $setup}]]
   set setup [sta::worst_slack_cmd max]
-  if {[sta::worst_slack_cmd min] >= 0 && ($setup >= 0 || $gain < 2)} break
+  set electrical [eco_electrical "repair round $round"]
+  if {[sta::worst_slack_cmd min] >= 0 && ($setup >= 0 || $gain < 2) && !$electrical} break
 }
 
 # Crossings between two neighbours
@@ -518,6 +528,7 @@ if {[eco_space_crossings]} {
   eco_extract 6_0_spacing
   eco_constraints
   eco_report_timing "crossing spacing"
+  eco_electrical "crossing spacing"
 }
 
 foreach {object flag} $clock_flags {
