@@ -297,3 +297,86 @@ instances more than the release's; which ones was not read. No whole sign-off of
 ECO revision ran on this commit's layouts: the session's time ran out before the 2 h 20 min
 that the two take in sequence, so the ECO revision's slack, DRC, LVS and timing on this layout
 are not known, and row 28 stays open in the README until that run.
+
+The run of commit e6ac6ab
+-------------------------
+
+One ``make signoff SIGNOFF_JOBS="10 --record"`` on a clean clone of commit ``e6ac6ab`` (the
+receive-credit change of commit ``0bf679b`` and records), with ``build/`` an empty folder, on
+2026-12-22 from 15:45:40 UTC; the ``--record`` in the jobs variable gives each level's whole
+sign-off that option. Beside it ran the layout experiments of the tenth and eleventh attempts
+(runs/05_closure.rst) on four threads in folders of their own.
+
+======================================== =================== ======================================
+step                                     ended (UTC)         result
+======================================== =================== ======================================
+slice, synthesis to GDS and its views    15:46:49            62,425 standard cells
+slice, whole sign-off                    16:02:28            ``SIGNOFF PASS``, 28 checks
+top, synthesis to GDS                    16:07:57            93,932 standard cells
+top, whole sign-off                      17:04:52            ``SIGNOFF OPEN`` (ir: ``tool:`` rows)
+I/O ECO revision, layout stage           17:08:47            7.70% of instances added or moved
+I/O ECO revision, whole sign-off         18:04:49            ``SIGNOFF FAIL`` (slack, electrical)
+own checks                               stopped at 18:11    see below
+======================================== =================== ======================================
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 1234 s
+           fail drop/VDD: 3.9497 % (at most 1.5), 24.9 mV at u_slice4 (112.599, 111.153) [open: tool: ...]
+           fail drop/VSS: 3.9395 % (at most 1.5), 24.8 mV at u_slice6 (562.599, 111.537) [open: tool: ...]
+   SIGNOFF OPEN jarrah_msc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  electrical   11 of 13 items passed, 552 s
+           fail slew/func/SS: 1 pins over; worst load_slew55229/A 0.3866 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew55229/A 0.3866 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 559 s
+           fail setup/func/SS: -0.069307 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all
+   PASS  drc          3 of 3 items passed, 3360 s
+   SIGNOFF FAIL jarrah_msc_eco (not signed off): 27 passed; failed: slack, electrical; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The slice and the base repeat the release run's figures (setup +87.3 and +46.5 ps, hold +5.6
+and +5.0 ps, the same cells, DRC and drop); the IR ``tool:`` rows were tried again in signoff
+1.6d with the same result. On the ECO revision the receive-credit change passed every check of
+the function, equivalence, the frozen tree, LVS, routing and DRC on 947 windows, and the
+NoC inputs missed as before (-69.3 ps, row 25). A new miss: one pin over the slew limit at SS,
+the input of a repair buffer whose 29 um net from the buffer before it the router had taken
+through M7 and back (42 um of wire on M2 to M7). The flow read 408 ps there after its last
+route, but the ECO's repair rounds had ended on their setup gain alone. Commit ``1918ed0``
+lets a round go on while the flow reads any slew or capacitance over the limits (below).
+
+The run's own checks had passed scan shift of the slice when its ``make`` was ended by a
+``pkill`` of this session that was meant for another sign-off and matched the recipe's shell
+as well. ``make checks CHECK_STAGE=6_final`` was then run again in the same build folder:
+from 18:12 to 18:46 UTC, every check passing, with the release run's figures:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains, longest 1098 flops, 5555 clock cycles      (msc_slice)
+   scan_shift: PASS, 32 chains, longest 1098 flops, 5683 clock cycles      (jarrah_msc, u_slice0 simulated)
+   four_state: PASS, jarrah_msc, 111 cycles checked
+   four_state: PASS, msc_slice, 70 cycles checked
+   count_slvt: build/msc_slice/final/msc_slice.def: 312 of 62425 standard cells are SLVT (0.5%)
+   count_slvt: build/jarrah_msc/final/jarrah_msc.def: 6630 of 93932 standard cells are SLVT (7.1%)
+   clock_skew: PASS, msc_slice SS, within 62.5 ps          (and TT, FF; jarrah_msc at SS, TT, FF)
+   flat_timing: func SS setup: worst 87.3 ps between registers, 93.5 ps at the ports
+   flat_timing: func FF hold: worst 5.0 ps between registers, 12.7 ps at the ports
+   flat_timing: PASS, func at SS / func at FF / shift at SS / shift at FF
+   ir_top: PASS, VDD 1.10% at u_slice6 M6 (537.612, 151.653) (top cells 0.45%, slice landings 1.10%); VSS 1.07% at u_slice6 M6 (527.612, 152.037) (top cells 0.43%, slice landings 1.07%); limit 1.5%
+
+The ECO's repair rounds on slew (commit 1918ed0)
+------------------------------------------------
+
+The ECO stage's repair rounds (flow/scripts) ended as soon as a round gained no setup slack,
+whatever slew or capacitance the flow still read. From commit ``1918ed0`` a round also goes on
+while the flow reads any pin over the slew or capacitance limits, and the stage prints how
+many it reads after each round and after the crossing spacing step. Rebuilt from a clean
+clone of that commit, the ECO's round 3 reroutes the repair buffer's net, the stage again
+adds 5,753 and moves 1,481 of 93,940 instances (7.70%), and
+``signoff run signoff/jarrah_msc_eco.toml --only slack,electrical`` on it gives
+``electrical`` passing at every corner and ``slack`` failing as before: -69.3 ps at SS on 4
+NoC input ends (row 25).
+
+In the same clone the slice's whole sign-off with ``--record`` gave ``SIGNOFF PASS`` (28
+checks). The ECO revision's whole sign-off and its own checks (``checks-eco``) were started
+there at 19:18 UTC and did not finish: the machine was shut down during them, and no figure
+of them was kept. The run of the next section repeats them.

@@ -78,6 +78,19 @@ release run (2cf9a3b)     top ECO  sign-off     -68.4     -188.8     +6.1     --
                                                                                                (row 25), ir, record
 ECO recorded (963ba2a)    top ECO  sign-off     -68.4     -188.8     +6.1     --       0     SIGNOFF FAIL: slack
                                                                                                alone; ir open
+row 28 run (e6ac6ab)      slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
+row 28 run (e6ac6ab)      top      sign-off     +46.5     0          +5.0     --       0     SIGNOFF OPEN: ir
+                                                                                               (``tool:`` rows)
+row 28 run (e6ac6ab)      top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: slack
+                                                                                               (row 25), electrical
+area cap (row 25, 10)     top ECO  detailed     -28.3     -56.1      +4.9     1,199    0     sign-off: NoC in -22.9,
+                                   route                                                       9 slews over
+same, spacing within 6 um top ECO  detailed     -0.3      -0.3       +4.9     1,199    0     sign-off: NoC in -22.9,
+                                   route                                                       3 slews over
+layout mode at 660 ps     top      GDS          -93.3     --         +10.1    --       --    ECO stopped at 13
+(row 25, 11)                                                                                   violations
+slew rounds (1918ed0)     top ECO  sign-off     -69.3     --         --       --       0     slack, electrical only:
+                                   (2 checks)                                                electrical pass
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -89,7 +102,8 @@ block's.
 Records: Sizes and the write-queue depth (first synthesis), Placement of both levels (first
 placement and the west fill register), Clock trees, routing and the first sign-off (up to the
 top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (up to the ECO on
-runs within 50 um), I/O ECO revision: the layout stage, and Release 1.0 (the release run). In the sign-off rows setup and hold are
+runs within 50 um, and the tenth and eleventh attempts), I/O ECO revision: the layout stage,
+and Release 1.0 (the release run and the runs after it). In the sign-off rows setup and hold are
 sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
 its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for each level.
