@@ -547,6 +547,66 @@ paths behind the -93.3 ps were not read. Next: the crossing spacing step run unt
 is left between two neighbours, and a cause for the 33 ps between the flow's reading of the
 head-gate paths and sign-off's, before the base takes these changes.
 
+The flow's reading of the NoC input paths against sign-off's
+-------------------------------------------------------------
+
+On 2026-12-22 the layouts of commit ``1918ed0`` were rebuilt from a clean clone (four threads;
+the ECO's final DEF repeats that of the earlier rebuild of the commit, 5,753 instances added
+and 1,481 moved), and ``signoff run signoff/jarrah_msc_eco.toml --only slack,electrical -j 4``
+read, as before:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 456 s
+   FAIL  slack        35 of 36 items passed, 457 s
+           fail setup/func/SS: -0.069301 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all
+
+The ECO stage's last timing on its own extraction had read -43.5 ps on the same layout. To find
+the 25 ps between them, one path was timed four times in OpenROAD's ``sta`` commands with the
+same libraries (those of sign-off's SS run), the same database (sign-off's export of the final
+DEF), the ECO's constraints in func mode and propagated clocks, changing only the SPEF:
+``report_checks -through noc_rsp_ready -to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA``.
+
+================================================================ =========
+SPEF                                                             slack
+================================================================ =========
+sign-off's SS extraction (OpenRCX in OpenROAD, cut resistances)  -69.3 ps
+OpenRCX in OpenROAD, same rules, no cut resistances              -54.2 ps
+the flow's final extraction (the router's extractor)             -44.1 ps
+the router's extractor with sign-off's cut resistances           -44.1 ps
+================================================================ =========
+
+The first and third rows, term by term (ps, SS):
+
+=========================================================== ========= ======= =======
+term                                                        sign-off  flow    change
+=========================================================== ========= ======= =======
+reference register's clock (the budgets count from it)      1,115.0   1,092.4 +22.6
+head gate's clock at the capture edge                       2,087.2   2,065.3 +21.9
+port to the port buffer's output                            35.2      37.0    -1.8
+crossing: port buffer output to landing buffer output       142.6     117.8   +24.8
+landing buffer output to the gate's enable                  145.5     144.3   +1.2
+gate's setup time                                           53.2      52.8    +0.4
+=========================================================== ========= ======= =======
+
+Each extraction picks its own reference register (``u_rsp_chain_west.head_data[257]`` and
+``u_link.g_entry[1].line[425]``), but the clock terms cancel within 1 ps. The gap is the
+crossing: its M7 wire from ``rebuffer4281`` to ``noc_landing_1085`` reads 42.5 against 28.9 ps,
+and the landing buffer 100.1 against 88.9 ps, since its input slew is 130.2 against 89.5 ps.
+The wire's totals agree: 2,851.6 ohm and 22.09 fF in sign-off's SPEF, 2,845.0 ohm and
+23.08 fF in the flow's. What differs is their form: sign-off's has 7 resistors on the net, one
+of them the whole M7 run (2,664.8 ohm) with its capacitance at its two ends, where the flow's
+has 60 of about 47 ohm each. Over the layout, sign-off's SPEF holds 5,456 resistors above
+1 kohm and the flow's none. Without the cut resistances OpenROAD's extraction still reads the
+crossing at 140.9 ps, so the cut resistances are not its cause; they slow both clock paths by
+13 to 19 ps. Which form is nearer the silicon was not simulated.
+
+So on a long crossing the flow reads about 25 ps less than sign-off, which is most of the
+33 ps that the tenth attempt found between them. Any layout of the NoC inputs at 625 ps must
+hold that margin on the crossing, or time its repair on an extraction of sign-off's form (the
+final DEF extracted by OpenROAD with the cut resistances, read back for the repair). Neither
+was built; they are the next step of row 25 with the tenth attempt's base.
+
 Whole sign-offs of the layouts of commit 068e913
 ------------------------------------------------
 
