@@ -380,3 +380,137 @@ In the same clone the slice's whole sign-off with ``--record`` gave ``SIGNOFF PA
 checks). The ECO revision's whole sign-off and its own checks (``checks-eco``) were started
 there at 19:18 UTC and did not finish: the machine was shut down during them, and no figure
 of them was kept. The run of the next section repeats them.
+
+The run of commit 198ff08
+-------------------------
+
+One ``make signoff SIGNOFF_JOBS="10 --record"`` on a clean clone of commit ``198ff08`` (the
+design of commit ``1918ed0``; the commit adds records only), with ``build/`` an empty folder
+under ``/var/cache``, on 2026-12-22 from 19:37:33 UTC. Beside it ran, in a second clean clone
+of the same commit with a build folder of its own, the same layouts on four threads (the ECO's
+final DEF equal to this run's, SHA-256 ``1237352f...``), the slack and electrical checks of the
+ECO revision on it, the second draw of its deck (below) and the probe of
+runs/05_closure.rst on the flow's reading against sign-off's.
+
+======================================== =================== ======================================
+step                                     ended (UTC)         result
+======================================== =================== ======================================
+slice, synthesis to GDS and its views    19:39:36            62,425 standard cells
+slice, whole sign-off                    19:59:40            ``SIGNOFF PASS``, 28 checks
+top, synthesis to GDS                    20:06:17            93,932 standard cells
+top, whole sign-off                      21:20:39            ``SIGNOFF OPEN`` (ir: ``tool:`` rows)
+I/O ECO revision, layout stage           21:25:32            7.70% of instances added or moved
+I/O ECO revision, whole sign-off         22:40:12            ``SIGNOFF FAIL`` (slack alone)
+own checks, both revisions               00:09:59 (12-23)    every check passing
+======================================== =================== ======================================
+
+.. code-block:: text
+
+   SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 1569 s
+           fail drop/VDD: 3.9497 % (at most 1.5), 24.9 mV at u_slice4 (112.599, 111.153) [open: tool: ...]
+           fail drop/VSS: 3.9395 % (at most 1.5), 24.8 mV at u_slice6 (562.599, 111.537) [open: tool: ...]
+   SIGNOFF OPEN jarrah_msc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  electrical   13 of 13 items passed, 657 s
+   FAIL  slack        35 of 36 items passed, 662 s
+           fail setup/func/SS: -0.069301 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all
+   OPEN  ir           0 of 2 items passed, 2032 s
+   PASS  drc          3 of 3 items passed, 4478 s
+   SIGNOFF FAIL jarrah_msc_eco (not signed off): 28 passed; failed: slack; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The slice and the base repeat the release run's figures (setup +87.3 and +46.5 ps, hold +5.6
+and +5.0 ps, the same cells, the same DRC stock markers and drop); the IR ``tool:`` rows were
+tried again in signoff 1.6d with the same result. The ECO revision, with the receive-credit
+change of design review row 28 and the slew rounds of commit ``1918ed0``, passed every check
+but ``slack`` and its IR ``tool:`` rows: the testbench on the patched RTL with the workload
+figures (11 cycles to the first read-hit beat, 1,000 requests and 1,000 writeback flits per
+1,000 cycles), equivalence, the frozen clock tree, the slews at every corner (worst 283.6 ps
+at SS, a link entry register's data input), the clocks (port registers within 34.8 ps of their
+mean at SS), LVS, routing and DRC on 947 windows (0 markers beyond a stock block's; 422,971
+stock markers in 13 rules). Hold +6.9 ps at FF; 41,961 cells at synthesis, 94,411 placed;
+power 790.8 mW on the workload run at SS. ``slack`` misses on the same four NoC input ends
+as before (row 25), -69.3 ps against the release run's -68.4 ps. Each level's figures were
+recorded (``--record``); they differ from those in ``runs/signoff.csv`` only in the ECO
+revision's, which this commit's layout changed, and in the base's power in the last digit.
+
+After the run, in its build folder, ``make report-eco-budgets`` with the ECO's netlist and
+sign-off extraction (``CHECK_TOP_NETLIST``, ``CHECK_TOP_PARASITICS``, ``CHECKS_WORK`` of its
+own; the FF half run again alone, since make stops at the failing SS half) and ``make
+report-cell-kinds``:
+
+.. code-block:: text
+
+   eco_budgets: noc_inputs   setup worst   -69.3 ps, 4 of 1133 endpoints failing, input delay 625.0 ps, noc_rsp_ready -> u_rsp_final.u_head_clock_gate.u_icg_column1/ENA
+   eco_budgets:   failing -69.3 ps noc_rsp_ready -> u_rsp_final.u_head_clock_gate.u_icg_column1/ENA
+   eco_budgets:   failing -50.3 ps noc_rsp_ready -> u_rsp_final.u_head_clock_gate.u_icg/ENA
+   eco_budgets:   failing -40.0 ps noc_req_addr[23] -> u_noc_ingress.skid_slice[1]$_DFF_P_/D
+   eco_budgets:   failing -29.6 ps noc_req_addr[23] -> u_noc_ingress.ingress_slice[1]$_DFF_P_/D
+   eco_budgets: noc_outputs  setup worst    72.3 ps, 0 of 527 endpoints failing, output delay 625.0 ps
+   eco_budgets: link_inputs  setup worst   160.6 ps, 0 of 520 endpoints failing, input delay 600.0 ps
+   eco_budgets: link_outputs setup worst    29.1 ps, 0 of 555 endpoints failing, output delay 600.0 ps
+   eco_budgets: PASS, hold at FF in every port group
+
+   kind                 msc_slice jarrah_msc jarrah_msc_eco
+   logic                34,745    40,813     41,854
+   hold buffers         19,177    13,650     11,470
+   other repair buffers 5,331     35,850     36,760
+   clock cells          1,516     1,590      1,590
+   port buffers         1,656     2,029      2,737
+   all                  62,425    93,932     94,411
+
+The picture of the ECO revision's routed top, ``doc/images/jarrah_msc_eco_routed.png``, was
+drawn again from this run's final DEF of it with the slice's abstract (``klayout -zz -r
+scripts/layout_picture.py``).
+
+The next NoC input after the four meets with +5.4 ps (``noc_req_addr[31]``, sign-off's
+``setup.rpt`` of func at SS).
+
+``make signoff`` ended at 00:09:59 UTC on 2026-12-23 with status 2, since the ECO revision's
+sign-off failed; every other step passed. Its own checks: ``checks`` on the slice and the
+base (22:40 to 23:27), then ``checks-eco`` on the ECO revision's final layout, its netlist,
+chains, sign-off extraction and power, and the four-state check on the patched RTL (23:27 to
+00:09), every check passing:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains, longest 1098 flops, 5555 clock cycles      (msc_slice)
+   scan_shift: PASS, 32 chains, longest 1098 flops, 5683 clock cycles      (jarrah_msc, u_slice0 simulated)
+   four_state: PASS, jarrah_msc, 111 cycles checked
+   four_state: PASS, msc_slice, 70 cycles checked
+   count_slvt: build/msc_slice/final/msc_slice.def: 312 of 62425 standard cells are SLVT (0.5%)
+   count_slvt: build/jarrah_msc/final/jarrah_msc.def: 6630 of 93932 standard cells are SLVT (7.1%)
+   clock_skew: PASS, msc_slice SS, within 62.5 ps          (and TT, FF; jarrah_msc at SS, TT, FF)
+   flat_timing: func SS setup: worst 87.3 ps between registers, 93.5 ps at the ports
+   flat_timing: func FF hold: worst 5.0 ps between registers, 12.7 ps at the ports
+   flat_timing: PASS, func at SS / func at FF / shift at SS / shift at FF
+   ir_top: PASS, VDD 1.10% at u_slice6 M6 (537.612, 151.653) (top cells 0.45%, slice landings 1.10%); VSS 1.07% at u_slice6 M6 (527.612, 152.037) (top cells 0.43%, slice landings 1.07%); limit 1.5%
+   checks-eco:
+   four_state: PASS, jarrah_msc, 113 cycles checked
+   scan_shift: PASS, 32 chains, longest 1179 flops, 6088 clock cycles
+   flat_timing: func SS setup: worst 87.3 ps between registers, 105.5 ps at the ports
+   flat_timing: func FF hold: worst 5.6 ps between registers, 8.9 ps at the ports
+   flat_timing: PASS, func at SS / func at FF / shift at SS / shift at FF
+   ir_top: PASS, VDD 1.10% at u_slice7 M6 (762.612, 151.653) (top cells 0.45%, slice landings 1.10%); VSS 1.07% at u_slice7 M6 (752.612, 152.037) (top cells 0.49%, slice landings 1.07%); limit 1.5%
+
+Flat timing takes the base's constraints on both revisions, since it judges the paths between
+registers; the ports are judged by sign-off's slack check and ``make report-eco-budgets``.
+
+CI (``.ci/run`` with an empty ``HOME`` and six sign-off jobs) passed on a clean clone of
+commit ``0a255f0`` (this run's recorded figures; its files other than documents are those of
+the run's commit) from 23:17 to 23:29 UTC, beside the run's own checks.
+
+Second draw of the deck on the ECO revision
+-------------------------------------------
+
+``signoff run signoff/jarrah_msc_eco.toml --only drc --seed 2 -j 4`` on the ECO layout of the
+second clone (the same final DEF as the run's), from 20:12 to 22:37 UTC beside the run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8704 s
+           note: the deck ran on 947 of the die's 4732 windows; --seed draws others
+           note: 426625 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Both draws of each level are now clean: the slice on 93 of its 462 windows in each, the base
+top and the ECO revision on 947 of their 4,732 in each (ECO: 422,971 and 426,625 stock
+markers).

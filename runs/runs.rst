@@ -91,6 +91,11 @@ layout mode at 660 ps     top      GDS          -93.3     --         +10.1    --
 (row 25, 11)                                                                                   violations
 slew rounds (1918ed0)     top ECO  sign-off     -69.3     --         --       --       0     slack, electrical only:
                                    (2 checks)                                                electrical pass
+run of 198ff08            slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
+run of 198ff08            top      sign-off     +46.5     0          +5.0     --       0     SIGNOFF OPEN: ir
+                                                                                             (``tool:`` rows)
+run of 198ff08            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: slack
+                                                                                             (row 25) alone; ir open
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
