@@ -227,7 +227,15 @@ and timed on the base layout's sign-off extraction.
        ECO's landing registers capped by area as well as by leaf: the ECO routed clean on
        that base, and sign-off's slack check read -22.9 ps at SS on 19 NoC input ends (the
        flow's extraction +10.9 ps), with three link crossings over the slew limit
-       (runs/05_closure.rst, tenth attempt). Not taken into the base.
+       (runs/05_closure.rst, tenth attempt). Not taken into the base. On the ECO layout
+       of commit 1918ed0 the flow reads these paths 25 ps better than sign-off, all of it on the
+       crossing: sign-off's extraction keeps each straight M7 run as one resistor with its
+       capacitance at the two ends, the flow's splits it into sections of about 47 ohm, and
+       sign-off reads the wire and its landing buffer 25 ps slower (runs/05_closure.rst, the
+       flow's reading against sign-off's). A base for 625 ps must hold that margin on its
+       crossings or repair on an extraction of sign-off's form. Still open: the whole
+       sign-off of the ECO revision in ``make signoff`` of commit 198ff08 reads -69.3 ps at
+       SS on the same four ends.
      - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
        above 0 at SS)
    * - 26
@@ -267,6 +275,9 @@ and timed on the base layout's sign-off extraction.
        117 on the unfixed patch, where the test fails (limit 100). A fill written over an
        entry still being read would return wrong read data, which the bench's reference
        model compares on every response; the test has no assertion of its own on the entry.
+       The ECO revision's whole sign-off on the layout with the fix (``make signoff`` of
+       commit 198ff08, runs/07_release.rst) passed the testbench, equivalence and every
+       check but slack (row 25) and its IR ``tool:`` rows. Closed.
      - ``make eco-bench`` (flow test ``registered_rx_credit_rate``); equivalence and the
        ECO's whole sign-off on its layout
    * - 29

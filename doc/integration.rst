@@ -8,10 +8,15 @@ interface. The block comes in two revisions with the same ports and the same die
 with the controller link on the east edge, and the I/O ECO revision, with the link on the
 south edge and tighter port budgets. The chip floorplan decides which one it takes.
 
-These notes describe release 1.0. Its figures and views are those of the release run:
-``make signoff`` on a clean clone of commit 2cf9a3b, which rebuilt the slice, the base and the
-ECO revision from the committed files and signed off each (runs/07_release.rst); the layouts
-repeat those of commit 144ea69 cell for cell.
+These notes describe release 1.0 and the commits after it. Release 1.0's figures and views
+are those of the release run: ``make signoff`` on a clean clone of commit 2cf9a3b, which
+rebuilt the slice, the base and the ECO revision from the committed files and signed off each
+(runs/07_release.rst). After it, commits 0bf679b and 1918ed0 changed the ECO revision alone
+(its receive credit, below, and its repair of slews); ``make signoff`` on a clean clone of
+commit 198ff08, which holds both, gave the same verdicts, the same figures for the slice and
+the base, and the ECO revision's figures given here (runs/07_release.rst, "The run of commit
+198ff08"). The hand-off views of release 1.0 are those of the release run; ``make handoff``
+on a later commit writes its own.
 
 Revisions and their status
 --------------------------
@@ -105,13 +110,14 @@ register bus (``axi_*``)   1,100 ps     1,100 ps     ``reg_clk``
 test and ``reg_phase``     625 ps       625 ps       ``clk``
 ========================== ============ ============ ============
 
-In the ECO revision's release sign-off the NoC outputs, the link and the register bus meet
-their budgets at every corner, and four NoC input ends miss at SS (design review row 25):
-``noc_rsp_ready`` into the response node's head clock gates by 68.4 and 50.5 ps, and
-``noc_req_addr[23]`` into the ingress's slice registers by 40.2 and 29.7 ps; the next NoC input
-meets with 6.3 ps. Until that row is closed, the chip must deliver ``noc_rsp_ready`` within
-556 ps and ``noc_req_addr[23]`` within 584 ps of the mean-arrival edge at SS, and every other
-NoC input within 625 ps.
+In the ECO revision's sign-off (run of commit 198ff08) the NoC outputs, the link and the
+register bus meet their budgets at every corner, and four NoC input ends miss at SS (design
+review row 25): ``noc_rsp_ready`` into the response node's head clock gates by 69.3 and
+50.3 ps, and ``noc_req_addr[23]`` into the ingress's slice registers by 40.0 and 29.6 ps; the
+next NoC input (``noc_req_addr[31]``) meets with 5.4 ps. In release 1.0 these were 68.4,
+50.5, 40.2 and 29.7 ps. Until that row is closed, the chip must deliver ``noc_rsp_ready``
+within 555 ps and ``noc_req_addr[23]`` within 585 ps of the mean-arrival edge at SS, and every
+other NoC input within 625 ps.
 
 In the shift mode every port has 4,000 ps of the 10 ns shift clock. The SDC of each mode
 (``jarrah_msc_func.sdc``, ``jarrah_msc_shift.sdc``) is written against the routed layout, so
@@ -123,8 +129,10 @@ Memory controller
 The controller must keep the order of flits to one address, so that a read after a writeback
 of the same line returns the written data. It may return fills in any order. It takes every
 flit that the block sends under a credit. In the ECO revision every link input is registered
-where it lands, so fills and transmit credits take one cycle more inside the block (the
-interface, Memory-controller link, ECO revision).
+where it lands, so fills and transmit credits take one cycle more inside the block; from
+commit 0bf679b on, a receive credit still returns at most 3 cycles after its fill, as in the
+base, so that a controller that registers the credit keeps the fill bus as busy as in the base
+(the interface, Memory-controller link, ECO revision; release 1.0 returned it a cycle later).
 
 Power
 -----

@@ -10,77 +10,63 @@ east edge, and the I/O ECO revision, with the link on the south edge and tighter
 
 ![The top after routing: eight slices in two rows across the spine](doc/images/jarrah_msc_routed.png)
 
-## Release 1.0
+## Release 1.0 and this commit
 
-This is release 1.0. Its figures come from one release run: `make signoff` with
-`SIGNOFF_JOBS=13` on a clean clone of commit `2cf9a3b` with an empty build folder, on
-2026-12-22 from 01:35 to 05:29 UTC (runs/07_release.rst). The run rebuilt the slice,
-the base top and the ECO revision from the committed files, ran a whole sign-off of each, and
-then the project's own checks. The commits after `2cf9a3b` up to the release change no RTL,
-constraint or layout script: they add the ECO revision's two IR `tool:` rows to the pending
-list (`963ba2a`), its recorded sign-off figures to `runs/signoff.csv`, and documents.
+Release 1.0 is commit `9b7ae97`, whose figures came from the release run of commit `2cf9a3b`
+(runs/07_release.rst). Since then two commits have changed the I/O ECO revision, and nothing
+else of the design: `0bf679b` returns the link's receive credit as a fill starts to leave its
+entry (design review row 28), and `1918ed0` lets the ECO stage's repair rounds go on while the
+flow reads any slew or capacitance over the limits. The other commits add records and
+documents.
+
+The figures below come from one run of all of it: `make signoff SIGNOFF_JOBS="10 --record"`
+on a clean clone of commit `198ff08` (the design of `1918ed0`) with an empty build folder, on
+2026-12-22 from 19:37 UTC to 00:10 UTC the next day (runs/07_release.rst, "The run of commit 198ff08"). The run
+rebuilt the slice, the base top and the ECO revision from the committed files, ran a whole
+sign-off of each with `--record`, and then the project's own checks of both revisions. The
+commits after `198ff08` change records and documents only.
 
 What is signed off and what is not:
 
-- `msc_slice`: **signed off**, `SIGNOFF PASS` (29 checks passed).
+- `msc_slice`: **signed off**, `SIGNOFF PASS` (28 checks passed).
 - `jarrah_msc`, base: **not signed off**, `SIGNOFF OPEN`. Every check passed except the IR
   drop, whose two `tool:` rows stand open (the command puts each slice's whole current on one
   node); the project's own drop check passes in their place.
-- `jarrah_msc`, I/O ECO revision: **not signed off**, `SIGNOFF FAIL`: slack (four NoC input ends at
-  the 625 ps budget, below), ir (the same `tool:` rows as the base's, which the release run's
-  pending list did not yet name for the revision) and record (the revision had no recorded
-  figures). Every other check passed, DRC, LVS, equivalence, the frozen clock tree, ports and
-  outline, and the slews at every corner included.
-
-### After release 1.0: commit `0bf679b`
-
-Commit `0bf679b` changes the ECO revision only: its patch returns the link's receive credit as
-a fill starts to leave its entry (design review row 28, below), and its layout stage moves the
-credit flop's input to match. On a rebuild of that commit (slice, base and ECO on four threads,
-2026-12-22, build folder of its own) the following were run, and nothing else:
-
-- `make eco-bench`: design and bench passed on the patched copy (11 cycles to the first
-  read-hit beat, 1,000 requests and 1,000 writeback flits per 1,000 cycles);
-- `signoff run` of the revision with `--only equiv,frozen` on the rebuilt ECO layout: both
-  passed (521 frozen-tree exceptions allowed, as before);
-- a whole sign-off of `msc_slice` with `--record`: `SIGNOFF PASS`, 28 checks, and its 15
-  figures repeat those in `runs/signoff.csv` exactly;
-- the ECO's own report on the rebuilt layout: 5,753 instances added and 1,481 moved of 93,940
-  (7.70%, limit 20%).
-
-No whole sign-off of the base or of the ECO revision has run on the layouts of `0bf679b`, so
-the table below and the signed-off status above remain those of the release run of
-`2cf9a3b`; the ECO revision's figures in it are of the layout before the row 28 change.
+- `jarrah_msc`, I/O ECO revision: **not signed off**, `SIGNOFF FAIL` on slack alone (four NoC
+  input ends at the 625 ps budget, below), with its IR `tool:` rows open as in the base.
+  Every other check passed: DRC, LVS, equivalence, the frozen clock tree, ports and outline,
+  the testbench on the patched RTL, and the slews at every corner.
 
 | target | limit | slice | top, base | top, ECO revision |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, clock 1.25 ns | slack at least 0 | +87.3 ps | +46.5 ps | -68.4 ps (4 NoC input ends, below) |
-| hold, every mode and corner | slack at least 0 | +5.6 ps (FF) | +5.0 ps (FF) | +6.1 ps (FF) |
-| NoC port budget, in and out | base 500 ps, ECO 625 ps | -- | met: inputs +46.5 ps at SS, outputs at least +170.2 ps | inputs -68.4 ps at SS (4 of 1,133 ends); outputs +72.1 ps |
-| link port budget, in and out | base 450 ps, ECO 600 ps | -- | met: outputs at least +170.2 ps | met: inputs +156.2 ps, outputs +13.8 ps at SS |
-| slew, capacitance, fanout | Liberty limits, slew 320 ps | clean | clean, worst slew 268.7 ps at SS | clean, worst slew 279.6 ps at SS |
+| setup at SS 0.63 V 100 C, clock 1.25 ns | slack at least 0 | +87.3 ps | +46.5 ps | -69.3 ps (4 NoC input ends, below) |
+| hold, every mode and corner | slack at least 0 | +5.6 ps (FF) | +5.0 ps (FF) | +6.9 ps (FF) |
+| NoC port budget, in and out | base 500 ps, ECO 625 ps | -- | met: inputs +46.5 ps at SS, outputs at least +170.2 ps | inputs -69.3 ps at SS (4 of 1,133 ends); outputs +72.3 ps |
+| link port budget, in and out | base 450 ps, ECO 600 ps | -- | met: outputs at least +170.2 ps | met: inputs +160.6 ps, outputs +29.1 ps at SS |
+| slew, capacitance, fanout | Liberty limits, slew 320 ps | clean | clean, worst slew 268.7 ps at SS | clean, worst slew 283.6 ps at SS |
 | read hit, first response beat | at most 12 cycles | 11 | 11 | 11 |
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | writeback flits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | static IR drop, VDD and VSS | slice 1.0%, top 1.5% | 0.62% and 0.62% | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) |
-| DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws | 947 of 4,732 windows clean (one draw) |
+| DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws |
 | LVS, equivalence, routing | clean | clean | clean | clean |
 | line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
 | mutants caught | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| cells at synthesis (limit file) | slice 70,000, top 82,000 | 35,205 | 40,864 | 41,902 |
-| standard cells placed | -- | 62,425 | 93,932 | 94,405 |
+| cells at synthesis (limit file) | slice 70,000, top 82,000 | 35,205 | 40,864 | 41,961 |
+| standard cells placed | -- | 62,425 | 93,932 | 94,411 |
 | die area (goal) | slice 44,700 um2, top 464,600 um2 | 44,640 um2 (215.00 x 207.63 um) | 464,537 um2 (900.16 x 516.06 um) | the same die |
-| instances added or moved by the ECO | at most 20% | -- | -- | 7.69% (5,746 added, 1,481 moved, of 93,940) |
+| instances added or moved by the ECO | at most 20% | -- | -- | 7.70% (5,753 added, 1,481 moved, of 93,940) |
 | ECO: clock tree, slices, ports, outline | frozen | -- | -- | 0 changes (the 521 new or moved sinks listed) |
-| clock skew; port registers of `clk` against their mean | port registers within 62.5 ps | 48.9 ps; 31.3 ps | 101.2 ps; 29.2 ps | 101.2 ps; 34.6 ps |
+| clock skew; port registers of `clk` against their mean | port registers within 62.5 ps | 48.9 ps; 31.3 ps | 101.2 ps; 29.2 ps | 101.2 ps; 34.8 ps |
 | power, workload run at SS | -- | 94.7 mW | 789.6 mW | 790.8 mW |
 
-Every figure in the table is from the release run's sign-off of that level
+Every figure in the table is from this run's sign-off of that level
 (`build/signoff/NAME/report.json`), except the ECO's instance count (the ECO stage's own count,
 `jarrah_msc_eco_counts.txt`), the cells placed (`make report-cell-kinds` on the run's DEFs),
-the second draws of the deck (`--only drc --seed 2` on the run's layouts, runs/07_release.rst),
-the own drop check and the ECO's port groups (`make check-ir-top` and `make report-eco-budgets`,
-below).
+the own drop check (`make check-ir-top`, in the run), the ECO's port groups (`make
+report-eco-budgets`, after the run) and the second draws of the deck (`--only drc --seed 2`):
+those of the slice and the base on the release run's layouts, which this run repeats, and the
+ECO revision's on this commit's layout in a second clone (runs/07_release.rst).
 
 ## Open rows
 
@@ -88,72 +74,57 @@ Each row that keeps a level from `SIGNOFF PASS`, or a target unmet, with its bes
 cause:
 
 - **I/O ECO revision, setup at the NoC port's 625 ps budget** (design review row 25;
-  `SIGNOFF FAIL`): -68.4 ps at SS on 4 of 40,277 ends, `noc_rsp_ready` into the response
-  node's head clock gates (-68.4 and -50.5 ps) and `noc_req_addr[23]` into the ingress's slice
-  registers (-40.2 and -29.7 ps). The paths are the base's, which the ECO may not touch: the
-  head gate's clock arrives about 280 ps before the budgets' reference register and the
-  crossing takes 164 ps. Best figure: +10.9 ps on the flow's extraction, on the base of commit
-  `08703ae` (the head gate split into copies on runs of at most 16 registers within 50 um, the
-  slice hash taken from the registered address, the NoC port timed at 625 ps in the base's
-  layout mode), whose ECO routing then stopped with 2,779 violations in the spine at x = 620
-  to 660 um, so the changes were reverted; nine layouts were tried (runs/05_closure.rst).
-  A rebuild of those changes (2026-12-22) repeated the 2,779 violations; 2,634 of them lie
-  within x = 620 to 660 um, y = 240 to 270 um, where the ECO packs 252 landing registers
-  around six ungated leaf buffers that this base's tree puts at x = 614 to 649 um
-  (runs/05_closure.rst). Next: those changes with the ECO's leaf choice capped by area as
-  well as by slew, judged at the ECO's global route. The chip can take the revision with `noc_rsp_ready` at 556 ps and `noc_req_addr[23]`
-  at 584 ps (doc/integration.rst).
+  `SIGNOFF FAIL`): -69.3 ps at SS on 4 of 40,277 ends, `noc_rsp_ready` into the response
+  node's head clock gates (-69.3 and -50.3 ps) and `noc_req_addr[23]` into the ingress's slice
+  registers (-40.0 and -29.6 ps). The paths are the base's, which the ECO may not touch: the
+  head gate's clock arrives about 280 ps before the budgets' reference register, and the
+  crossing from the pin through its port and landing buffers takes 178 ps. Eleven layouts were
+  tried (runs/05_closure.rst). Best figure: -22.9 ps at SS in sign-off's slack check, on the
+  tenth attempt (the base of commit `08703ae` with the head gate split into copies on short
+  runs, the slice hash from the registered address, the NoC port timed at 625 ps in the
+  base's layout mode, and the ECO's landing registers capped by area), where the flow had read
+  +10.9 ps; that layout was not signed off whole and its base was not taken. The cause of the
+  gap between the flow and sign-off was found on this commit's layout: sign-off's extraction
+  keeps each straight M7 run of a crossing as one resistor with its capacitance at its ends,
+  where the flow's extraction splits it into sections of about 47 ohm, and sign-off reads the
+  crossing 25 ps slower (runs/05_closure.rst, "The flow's reading of the NoC input paths
+  against sign-off's"). Next: the tenth attempt's base repaired on an extraction of sign-off's
+  form, or with that margin on its crossings. The chip can take the revision with
+  `noc_rsp_ready` at 555 ps and `noc_req_addr[23]` at 585 ps (doc/integration.rst).
 - **Top, IR drop, both revisions** (`tool:` rows in `signoff/pending`; the base is
   `SIGNOFF OPEN` on them alone): the command puts each slice's whole current (about 150 mA) on
   one node at the slice's middle, where it reads 24.9 mV (3.95%, VDD) and 24.8 mV (3.94%,
-  VSS), counting again the slice's own M6 spreading that the slice's run holds to 0.62%; the
-  top's own cells read at most 0.50% and 0.53% in the same runs. Tried again in signoff 1.6d
-  in the release run, with the same result. `make check-ir-top` stands in for the command's
-  figure: VDD 1.10%, VSS 1.07% against 1.5% in both revisions. The ECO revision's rows were
-  added after the release run (commit `963ba2a`), whose sign-off of it had therefore failed
-  `ir` as well.
-- **I/O ECO revision, `record`**: `runs/signoff.csv` had no figures of the revision, so the
-  release run's `record` check failed on it. A whole sign-off of the revision with `--record` after the release
-  run (from commit `963ba2a`, 05:23 to 07:18 UTC) wrote its 16 figures, which
-  `runs/signoff.csv` now holds, and ended `SIGNOFF FAIL` on slack alone (the NoC inputs above),
-  with ir open on its `tool:` rows; its first try had been stopped by the machine running out
-  of memory beside other runs. Closed for later runs.
-- **Top, hold buffers**: 13,650 of 93,932 standard cells, against an aim of about 6,000
-  (65,771 of 142,919 before the closure); the floor was not derived. Most serve links inside a
-  unit and between neighbouring units behind different clock gates, and scan links between
-  them (design review rows 20 and 22).
+  VSS), counting again the slice's own M6 spreading that the slice's run holds to 0.62%.
+  Tried again in signoff 1.6d in this run, with the same result. `make check-ir-top` stands in
+  for the command's figure: 1.10% and 1.07% (base), 1.10% and 1.07% (ECO revision),
+  against 1.5%.
+- **Top, hold buffers**: 13,650 of 93,932 standard cells in the base and 11,470 of 94,411 in
+  the ECO revision, against an aim of about 6,000 (65,771 of 142,919 before the closure); the
+  floor was not derived. Most serve links inside a unit and between neighbouring units behind
+  different clock gates, and scan links between them (design review rows 20 and 22).
 - **Slice, hold buffers** (19,177): the margin stays at 12 ps, the measured difference between
   the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
   reads a block's hold worse than the block alone; the chains are still stitched by location,
   not by clock leaf.
-- **Receive credit in the ECO revision** (design review row 28): fixed in the ECO's patch
-  (commit `0bf679b`): the credit goes back 3 cycles after the fill, as in the base, and the
-  bench's flow test `registered_rx_credit_rate`, with a controller that counts the credit a
-  cycle after sampling it, takes 94 cycles for 48 fills (117, and a fail, on the unfixed
-  patch). Open until a whole sign-off of the ECO revision runs on that layout; equivalence and
-  the frozen tree have passed on it.
 - **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
   1 as seen by the clean event), which differs only after a one-cycle core reset that the
-  interface rules out.
-- **Second draw of the deck on the ECO revision**: not run. The second draws (`--seed 2`) of
-  the slice (93 windows) and of the base top (947 windows) were run on the release layouts and
-  are clean, as are the first draws of all three.
+  interface rules out; the command's own proof of it ends undecided.
 
 ## Own checks
 
 `make signoff` ends with the project's own checks (`scripts/checks.mk`, each seen to fail once
-on a bad input), here on the release run's base layouts; the ECO revision's were run after it
-on the run's ECO layout with the same targets pointed at the ECO's files (runs/07_release.rst):
+on a bad input): `checks` on the slice and the base, then `checks-eco` on the ECO revision's
+final layout, both in this run (runs/07_release.rst):
 
-| check | make target | slice and base (in `make signoff`) | ECO revision (after it) |
+| check | make target | slice and base (`checks`) | ECO revision (`checks-eco`) |
 |---|---|---|---|
 | scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass: the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist | pass: 32 chains, longest 1,179 flops, with the 520 landing registers |
-| four-state reset | `check-four-state` | pass at both levels (70 and 111 cycles) | pass on the patched RTL (113 cycles) |
+| four-state reset | `check-four-state`, `check-four-state-eco` | pass at both levels (70 and 111 cycles) | pass on the patched RTL (113 cycles) |
 | SLVT share, at most 35% | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% (1.5% with the slices) | not run |
 | clock insertion and skew | `check-skew-slice`, `check-skew-top` | pass at SS, TT and FF | not run (the tree is frozen; sign-off's clocks check passed) |
-| flat timing | `check-flat-timing` | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass: setup +87.3 ps, hold +5.6 ps between registers |
+| flat timing | `check-flat-timing` | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.6 ps between registers |
 | top's IR share, at most 1.5% | `check-ir-top` | pass: VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass: VDD 1.10%, VSS 1.07% |
-| port budgets at 625 and 600 ps | `report-eco-budgets` | not part of `checks` | fail: NoC inputs -68.4 ps at SS; other groups and hold met |
+| port budgets at 625 and 600 ps | `report-eco-budgets` | not part of `checks` | not part of `checks-eco`; run after: fail, NoC inputs -69.3 ps at SS; other groups and hold met |
 
 ## Status
 
@@ -184,8 +155,18 @@ doc/integration.rst), and the closure pass (runs/05_closure.rst):
   limits' cell counts and die-area goals, which both levels meet.
 - The I/O ECO revision's link (design review rows 24 and 26): its 1,075 pins at x = 568.46 to
   897.17 um on the south edge, routed with the crossings west of the spine's cut, and its
-  outputs at 600 ps without a relaunch register (+13.8 ps at SS), by the release run's whole
-  sign-off of the revision.
+  outputs at 600 ps without a relaunch register (+29.1 ps at SS in the run of commit
+  `198ff08`; +13.8 ps in the release run).
+- The ECO revision's receive credit (design review row 28): it returns 3 cycles after the
+  fill, as in the base (commit `0bf679b`); the bench's flow test `registered_rx_credit_rate`,
+  with a controller that counts the credit a cycle after sampling it, takes 94 cycles for 48
+  fills (117, and a fail, on the unfixed patch), and the revision's whole sign-off in the run
+  of commit `198ff08` passed every check on that layout but slack and its IR `tool:` rows.
+- The ECO stage's repair rounds go on while the flow reads a slew or capacitance over the
+  limits (commit `1918ed0`), which cleared the one slew pin of the layout of commit
+  `e6ac6ab`.
+- `make signoff` runs the ECO revision's own checks on its final layout (`checks-eco`), and
+  the deck's second draw on the ECO revision is clean, like those of the slice and the base.
 
 The outlines (doc/plan.rst, RTL freeze):
 
@@ -206,9 +187,9 @@ placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to G
 `make handoff` writes the hand-off views with their manifest and `make handoff-verify` checks
 its checksums. `runs/signoff.csv` is written by the sign-off command (`signoff run ...
 --record`), which compares each later run's main figures with it. `make model` runs the
-protocol models (it needs Debian's `rumur`). CI passed in 15 minutes on a clean clone of commit
-`1045f39` (six sign-off jobs, beside the ECO revision's `--record` run), whose files other
-than documents are the release's.
+protocol models (it needs Debian's `rumur`). CI passed in 12 minutes on a clean clone of commit
+`0a255f0` (six sign-off jobs, beside the own checks of the run above), whose files other than
+documents are those of this commit.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
