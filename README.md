@@ -16,15 +16,17 @@ Release 1.0 is commit `9b7ae97`, whose figures came from the release run of comm
 (runs/07_release.rst). Since then two commits have changed the I/O ECO revision, and nothing
 else of the design: `0bf679b` returns the link's receive credit as a fill starts to leave its
 entry (design review row 28), and `1918ed0` lets the ECO stage's repair rounds go on while the
-flow reads any slew or capacitance over the limits. The other commits add records and
+flow reads any slew or capacitance over the limits. Of the others, `2cc40f3` adds the ECO
+revision's own checks to `make signoff` (`checks-eco`), `77bf7a9` adds options to the ECO
+stage that are off by default (its layout is unchanged), and the rest add records and
 documents.
 
 The figures below come from one run of all of it: `make signoff SIGNOFF_JOBS="10 --record"`
 on a clean clone of commit `198ff08` (the design of `1918ed0`) with an empty build folder, on
-2026-12-22 from 19:37 UTC to 00:10 UTC the next day (runs/07_release.rst, "The run of commit 198ff08"). The run
-rebuilt the slice, the base top and the ECO revision from the committed files, ran a whole
-sign-off of each with `--record`, and then the project's own checks of both revisions. The
-commits after `198ff08` change records and documents only.
+2026-12-22 from 19:37 UTC to 00:10 UTC the next day (runs/07_release.rst, "The run of
+commit 198ff08"). The run rebuilt the slice, the base top and the ECO revision from the
+committed files, ran a whole sign-off of each with `--record`, and then the project's own
+checks of both revisions. The commits after `198ff08` change records and documents only.
 
 What is signed off and what is not:
 
