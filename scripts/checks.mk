@@ -20,6 +20,9 @@ CHECK_TOP_CHAINS       ?= $(TOP_WORK)/reports/asap7/jarrah_msc/base/scan_chains.
 CHECK_TOP_PARASITICS   ?= $(BUILD)/signoff/jarrah_msc/parasitics
 CHECK_SLICE_LEF        ?= $(SLICE_VIEWS)/msc_slice.lef
 CHECK_SLICE_VIEW        = $(SLICE_VIEWS)/msc_slice_$(1).lib
+# The top's constraints and limits, the base revision's unless given
+CHECK_TOP_SDC          ?= constraints/jarrah_msc.sdc
+CHECK_TOP_LIMITS       ?= signoff/jarrah_msc.limits.toml
 
 # Parasitics
 # Timing needs each level's extracted SPEF. CHECK_ESTIMATE=1 takes parasitics estimated from
@@ -132,7 +135,7 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(CHECK_TOP_NETLIST) $(CHEC
 	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call CHECK_TOP_SPEF,$(word 2,$(subst -, ,$*))) \
 	  FLAT_SLICE_SPEF=$(call CHECK_SLICE_SPEF,$(word 2,$(subst -, ,$*))) \
-	  FLAT_SDC=constraints/jarrah_msc.sdc FLAT_REPORT=$(CHECKS_WORK)/flat_$*.rpt \
+	  FLAT_SDC=$(CHECK_TOP_SDC) FLAT_REPORT=$(CHECKS_WORK)/flat_$*.rpt \
 	  FLAT_ESTIMATE=$(CHECK_ESTIMATE) FLAT_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
 	  sta -exit -no_init -threads 4 scripts/flat_timing.tcl,flat_timing)
 
@@ -148,7 +151,7 @@ CHECK_SLICE_POWER    ?= $(BUILD)/signoff/msc_slice/power/instances.tsv
 CHECK_SLICE_IR       ?= $(BUILD)/signoff/msc_slice/ir
 CHECK_IR_TOP_OPTIONS ?=
 IR_TOP = python3 scripts/ir_top.py --def $(CHECK_TOP_DEF) --power $(CHECK_TOP_POWER) \
-  --sources signoff/jarrah_msc_top.toml --limits signoff/jarrah_msc.limits.toml \
+  --sources signoff/jarrah_msc_top.toml --limits $(CHECK_TOP_LIMITS) \
   --slice-lef $(CHECK_SLICE_LEF) --slice-def $(CHECK_SLICE_DEF) --slice-power $(CHECK_SLICE_POWER) \
   --slice-config signoff/msc_slice.toml --slice-limits signoff/msc_slice.limits.toml \
   --slice-ir $(CHECK_SLICE_IR) $(CHECK_IR_TOP_OPTIONS)
@@ -177,16 +180,20 @@ checks-eco: check-four-state-eco
 	  CHECKS_WORK=$(ECO_CHECKS_WORK) CHECK_TOP_NETLIST=$(TOP_ECO_FINAL)/jarrah_msc.v \
 	  CHECK_TOP_DEF=$(TOP_ECO_FINAL)/jarrah_msc.def CHECK_TOP_CHAINS=$(TOP_ECO_FINAL)/scan_chains.txt \
 	  CHECK_TOP_PARASITICS=$(BUILD)/signoff/jarrah_msc_eco/parasitics \
-	  CHECK_TOP_POWER=$(BUILD)/signoff/jarrah_msc_eco/power/instances.tsv
+	  CHECK_TOP_POWER=$(BUILD)/signoff/jarrah_msc_eco/power/instances.tsv \
+	  CHECK_TOP_SDC=$(TOP_ECO_SDC) CHECK_TOP_LIMITS=signoff/jarrah_msc_eco.limits.toml
 
 check-four-state-eco: CHECKS_WORK = $(ECO_CHECKS_WORK)
 check-four-state-eco: $(ECO_SRC)/.patched
 	$(call check_run,four_state_eco,$(FOUR_STATE_SIM) --top four_state_top_tb $(ECO_FOUR_STATE_FILES),four_state)
 
-# Port paths of a layout under the I/O ECO's constraints, setup at SS and hold at FF
-# The report fails unless the worst path of each port group carries the budget named here. On
-# the base layout it shows what the ECO must close. It is not part of checks, and its inputs
-# are not prerequisites, so it never starts the flow.
+# Port paths of a layout under the I/O ECO's constraints, setup at SS and hold at FF, by port
+# group
+# The ECO's sign-off holds its constraints to the 625 and 600 ps budgets through the port limits
+# of its limits file, and times them. This report breaks the ports' slack down by group, and
+# fails unless the worst path of each group carries the budget named here. On the base layout
+# it shows what the ECO must close. It is not part of checks, and its inputs are not
+# prerequisites, so it never starts the flow.
 ECO_NOC_BUDGET  ?= 625
 ECO_LINK_BUDGET ?= 600
 ECO_BUDGET_SDC  ?= constraints/jarrah_msc_eco.sdc
@@ -211,3 +218,4 @@ report-cell-kinds:
 	$(call check_run,cell_kinds,python3 scripts/cell_kinds.py msc_slice=$(SLICE_FINAL)/msc_slice.def \
 	  jarrah_msc=$(TOP_FINAL)/jarrah_msc.def jarrah_msc_eco=$(TOP_ECO_FINAL)/jarrah_msc.def,cell_kinds)
 	@sed -n '/^=/,/^cell_kinds/p' $(CHECKS_WORK)/cell_kinds.log
+

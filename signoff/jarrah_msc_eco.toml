@@ -1,8 +1,9 @@
 # Jarrah-MSC top sign-off, I/O ECO revision
 # The ECO starts from the signed-off base layout. The link's pins move to the south edge and
 # each link input gains a landing register, the NoC port is budgeted at 625 ps and the link at
-# 600 ps, and the clock tree, the slices and the outline stay as they were.
-include = ["signoff/jarrah_msc.limits.toml", "signoff/jarrah_msc_top.toml"]
+# 600 ps, and the clock tree, the slices and the outline stay as they were. Its limits are the
+# base's with those port budgets, so that its constraints are held to 625 and 600 ps.
+include = ["signoff/jarrah_msc_eco.limits.toml", "signoff/jarrah_msc_top.toml"]
 design = "designs/jarrah_msc_eco.json"
 
 [files]
