@@ -58,12 +58,13 @@ $(TOP_WORK)/synth_early/jarrah_msc.v: $(RTL_FILES) constraints/jarrah_msc.sdc to
 
 synth-top-early: $(TOP_WORK)/synth_early/jarrah_msc.v
 
-# Floorplan, pin, macro, scan and layer targets held on the placed slice
-ci-floorplan: check-floorplan-slice
+# Floorplan, pin, macro, scan and layer targets held on the placed slice and the placed top,
+# and the top's check seen to fail on bad inputs
+ci-floorplan: check-floorplan-slice check-floorplan-top check-floorplan-top-bad
 
 # Every level from a clean checkout to GDS, then the sign-off command on each, slice first, the
-# I/O ECO revision after the base, and the project's own checks on the final layouts of both
-# revisions.
+# I/O ECO revision after the base, and the project's own checks on the layouts of both
+# revisions, the top's floorplan check among them.
 # Each step runs even when an earlier one failed, and the target fails if any did.
 # The steps' make is named through a variable of its own: a recipe line that names $(MAKE)
 # runs under make -n as well, and this one would start every sign-off run.

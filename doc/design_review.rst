@@ -192,7 +192,9 @@ and timed on the base layout's sign-off extraction.
      - low
      - One outline, 900.16 x 516.06 um (464,537 um2), with the note that the goal leaves no
        height to spare.
-     - goals check of the top's sign-off (die area); CI floorplan check
+     - goals check of the top's sign-off (die area); the top's floorplan check,
+       ``check-floorplan-top`` on the placed base in CI and in ``make signoff``, and
+       ``check-floorplan-top-eco`` on the ECO revision's final layout in ``make signoff``
    * - 24
      - The plan counted 64 pin places in a 15 um period of M7; after the band, its margins,
        the straps and the rule's clearance there are 48.7 (the base found 1,425 over 29.3

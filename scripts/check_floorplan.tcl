@@ -1,5 +1,7 @@
 # Floorplan and scan targets of a placed level, from its DEF and layout settings
 # Environment: CHECK_LEVEL, CHECK_DEF, CHECK_CONFIG, and CHECK_CELLS=1 once cells are legal.
+# At the top, CHECK_REVISION is base (the default) or eco; the I/O ECO revision's link pins
+# stand on the south edge in the base's order, so CHECK_BASE_DEF names the base's DEF.
 
 set level $::env(CHECK_LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -273,6 +275,25 @@ if {$level eq "msc_slice"} {
 }
 
 if {$level eq "jarrah_msc"} {
+  set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+  if {$revision ni {base eco}} {
+    fault "revision: CHECK_REVISION is $revision, not base or eco"
+  }
+  set link_side [dict get {base east eco south} $revision]
+
+  # Settings: a plain channel of at most 12 um, and a third of every 15 um M7 period reserved
+  set m7_pitch 15.0
+  set m7_reserved [expr {$m7_pitch / 3}]
+  if {[setting TOP_SLICE_CHANNEL] > 12} {
+    fault "settings: TOP_SLICE_CHANNEL is [setting TOP_SLICE_CHANNEL] um, over 12 um"
+  }
+  if {abs([setting TOP_M7_PITCH] - $m7_pitch) > 1e-6} {
+    fault "settings: TOP_M7_PITCH is [setting TOP_M7_PITCH] um, not $m7_pitch um"
+  }
+  if {abs([setting TOP_M7_RESERVED] - $m7_reserved) > 1e-6} {
+    fault "settings: TOP_M7_RESERVED is [setting TOP_M7_RESERVED] um, not a third of the M7 period"
+  }
+
   # Pins by side
   foreach bterm $signal_pins {
     set name [$bterm getName]
@@ -280,7 +301,7 @@ if {$level eq "jarrah_msc"} {
     if {[string match noc_* $name]} {
       set expected north
     } elseif {[string match mc_* $name]} {
-      set expected east
+      set expected $link_side
     } else {
       set expected west
     }
@@ -342,31 +363,80 @@ if {$level eq "jarrah_msc"} {
         if {[pin_x $bterm] < $noc_x0 || [pin_x $bterm] > $noc_x1} {
           fault "pins: $name is not over slices 1 and 2"
         }
+      } elseif {[string match mc_* $name] && $link_side eq "south"} {
+        # Below slice 7, or slices 6 and 7 where one is not wide enough
+        set south_row [lmap entry [lsort -integer -index 0 [dict get $rows south]] { lindex $entry 1 }]
+        if {[pin_x $bterm] < [[[lindex $south_row 2] getBBox] xMin]} {
+          fault "pins: $name is not below slices 6 and 7"
+        }
       } elseif {[pin_y $bterm] < $spine_y0 || [pin_y $bterm] > $spine_y1} {
         fault "pins: $name is not at the spine"
       }
     }
   }
 
-  # M7 bands: a routing blockage of 5 um in every 15 um
+  # The I/O ECO revision's link pins, west to east, in the order of the base's up the east edge
+  if {$link_side eq "south"} {
+    if {![info exists ::env(CHECK_BASE_DEF)]} {
+      fault "pins: no CHECK_BASE_DEF, so the link's pin order cannot be read"
+    } else {
+      set base_y {}
+      set def [open $::env(CHECK_BASE_DEF)]
+      set in_pins 0
+      set name ""
+      while {[gets $def line] >= 0} {
+        if {[regexp {^\s*PINS\s} $line]} { set in_pins 1; continue }
+        if {[regexp {^\s*END PINS} $line]} break
+        if {!$in_pins} continue
+        if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+          set name [string map {\\ {}} $name]
+        }
+        if {[string match mc_* $name] && [regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x y]} {
+          dict set base_y $name $y
+        }
+      }
+      close $def
+      set eco_order [lmap bterm [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}} \
+        [lmap bterm $signal_pins { expr {[string match mc_* [$bterm getName]] ? $bterm : [continue]} }]] { $bterm getName }]
+      set base_order [lmap pair [lsort -integer -index 1 [lsort -dictionary -index 0 [lmap {n y} $base_y { list $n $y }]]] { lindex $pair 0 }]
+      if {![llength $base_order]} {
+        fault "pins: no link pin placed in $::env(CHECK_BASE_DEF)"
+      } elseif {$eco_order ne $base_order} {
+        fault "pins: the link's pins along the south edge are not in the base's order up the east edge"
+      }
+    }
+  }
+
+  # M7 bands: a routing blockage of 5 um in every 15 um, over the die's whole height, from
+  # one edge of the die to the other
   set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne "M7"} continue
-    lappend bands [list [um [$box xMin]] [um [$box xMax]]]
+    lappend bands [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
   }
   set bands [lsort -real -index 0 $bands]
   if {[llength $bands] < 2} {
     fault "M7: [llength $bands] reserved bands"
+  } else {
+    if {[lindex $bands 0 0] - [um [$die xMin]] > $m7_pitch - 0.01} {
+      fault [format "M7: no band starts within %.0f um of the die's west edge" $m7_pitch]
+    }
+    if {[um [$die xMax]] - [lindex $bands end 0] > $m7_pitch + 0.01} {
+      fault [format "M7: no band starts within %.0f um of the die's east edge" $m7_pitch]
+    }
   }
   foreach band $bands next [lrange $bands 1 end] {
-    lassign $band x0 x1
+    lassign $band x0 x1 y0 y1
     set at_edge [expr {$x0 <= [um [$die xMin]] || $x1 >= [um [$die xMax]]}]
-    if {!$at_edge && abs($x1 - $x0 - [setting TOP_M7_RESERVED]) > 0.01} {
+    if {!$at_edge && abs($x1 - $x0 - $m7_reserved) > 0.01} {
       fault [format "M7: band at %.3f um is %.3f um wide" $x0 [expr {$x1 - $x0}]]
     }
-    if {$next ne "" && abs([lindex $next 0] - $x0 - 15.0) > 0.01} {
-      fault [format "M7: band at %.3f um is not 15 um from the next" $x0]
+    if {$y0 > [um [$die yMin]] + 0.001 || $y1 < [um [$die yMax]] - 0.001} {
+      fault [format "M7: band at %.3f um spans %.3f to %.3f um, not the die's height" $x0 $y0 $y1]
+    }
+    if {$next ne "" && abs([lindex $next 0] - $x0 - $m7_pitch) > 0.01} {
+      fault [format "M7: band at %.3f um is not %.0f um from the next" $x0 $m7_pitch]
     }
   }
 }
@@ -461,10 +531,10 @@ foreach inst [$block getInsts] {
 }
 
 foreach text $faults {
-  puts "FAULT $text"
+  puts "check_floorplan: FAULT $text"
 }
 if {[llength $faults]} {
-  puts "check_floorplan: [llength $faults] faults"
+  puts "check_floorplan: FAIL, [llength $faults] faults"
   exit 1
 }
-puts "check_floorplan: $level meets its floorplan and scan targets"
+puts "check_floorplan: PASS, $level meets its floorplan and scan targets"

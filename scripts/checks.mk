@@ -59,7 +59,8 @@ endef
         check-skew-slice check-skew-top check-flat-timing check-ir-top check-ir-top-bad
 
 checks: check-scan-slice check-scan-top check-four-state check-slvt-slice check-slvt-top \
-        check-skew-slice check-skew-top check-flat-timing check-ir-top
+        check-skew-slice check-skew-top check-flat-timing check-ir-top check-floorplan-top \
+        check-floorplan-top-routed check-floorplan-top-bad
 
 # Scan shift through every chain
 check-scan-slice: $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_CHAINS)
@@ -175,7 +176,7 @@ ECO_FOUR_STATE_FILES = $(ECO_RTL_FILES) $(sort $(wildcard sram/*.v)) \
 
 ECO_CHECKS_MAKE = $(MAKE)
 
-checks-eco: check-four-state-eco
+checks-eco: check-four-state-eco check-floorplan-top-eco check-floorplan-top-eco-bad
 	$(ECO_CHECKS_MAKE) --no-print-directory check-scan-top check-flat-timing check-ir-top \
 	  CHECKS_WORK=$(ECO_CHECKS_WORK) CHECK_TOP_NETLIST=$(TOP_ECO_FINAL)/jarrah_msc.v \
 	  CHECK_TOP_DEF=$(TOP_ECO_FINAL)/jarrah_msc.def CHECK_TOP_CHAINS=$(TOP_ECO_FINAL)/scan_chains.txt \
@@ -219,3 +220,74 @@ report-cell-kinds:
 	  jarrah_msc=$(TOP_FINAL)/jarrah_msc.def jarrah_msc_eco=$(TOP_ECO_FINAL)/jarrah_msc.def,cell_kinds)
 	@sed -n '/^=/,/^cell_kinds/p' $(CHECKS_WORK)/cell_kinds.log
 
+# Floorplan targets of the top in each revision
+# The base is held on its detailed placement (check-floorplan-top, with the flow, in CI too)
+# and on its routed database before the final report, which takes the routing blockages off
+# the final DEF. The I/O ECO revision changed that placement on the routed base, so it is held
+# on its own routed database, with the link's pins on the south edge in the base's order.
+FLOORPLAN_TOP_CHECK = CHECK_LEVEL=jarrah_msc CHECK_CELLS=1 CHECK_LEFS="$(abspath $(SLICE_VIEWS)/msc_slice.lef)" \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+
+$(TOP_ECO_RESULTS)/%.def: $(TOP_ECO_RESULTS)/%.odb
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_def.tcl) DEF_STAGE=$* RUN_LOG_NAME_STEM=$*_write_def
+
+.PHONY: check-floorplan-top-routed check-floorplan-top-eco check-floorplan-top-bad check-floorplan-top-eco-bad
+
+check-floorplan-top-routed: $(TOP_RESULTS)/6_1_fill.def
+	$(call check_run,floorplan_top_routed,CHECK_DEF=$< CHECK_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_TOP_CHECK),check_floorplan)
+
+check-floorplan-top-eco: CHECKS_WORK = $(ECO_CHECKS_WORK)
+check-floorplan-top-eco: $(TOP_ECO_RESULTS)/6_1_fill.def $(TOP_FINAL)/jarrah_msc.def
+	$(call check_run,floorplan_top_eco,CHECK_REVISION=eco CHECK_DEF=$< \
+	  CHECK_BASE_DEF=$(TOP_FINAL)/jarrah_msc.def CHECK_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_TOP_CHECK),check_floorplan)
+
+# The same check on bad inputs, each of which must fail with its own fault: a copy of the layout
+# with one fault drawn in (tests/cases/floorplan_top_bad.tcl), a copy of the settings with one
+# changed, or the other revision's targets.
+# $(call floorplan_bad,CASE,DEF,REVISION,CONFIG,FAULT,BASE_DEF)
+define floorplan_bad
+	@mkdir -p $(FLOORPLAN_BAD_WORK)
+	@if [ "$(word 1,$(subst :, ,$(1)))" = draw ]; then \
+	  BAD_CASE=$(word 2,$(subst :, ,$(1))) BAD_DEF_IN=$(2) BAD_DEF_OUT=$(FLOORPLAN_BAD_WORK)/$(word 2,$(subst :, ,$(1))).def \
+	    BAD_LEFS="$(abspath $(SLICE_VIEWS)/msc_slice.lef)" openroad -exit -no_init tests/cases/floorplan_top_bad.tcl \
+	    > $(FLOORPLAN_BAD_WORK)/$(word 2,$(subst :, ,$(1)))_draw.log 2>&1 \
+	    || { echo "floorplan_top_bad: $(1): the bad input could not be drawn"; exit 1; }; \
+	  def=$(FLOORPLAN_BAD_WORK)/$(word 2,$(subst :, ,$(1))).def; \
+	else def=$(2); fi; \
+	log=$(FLOORPLAN_BAD_WORK)/$(word 2,$(subst :, ,$(1))).log; \
+	CHECK_REVISION=$(3) CHECK_DEF=$$def CHECK_BASE_DEF=$(6) CHECK_CONFIG=$(4) \
+	  $(FLOORPLAN_TOP_CHECK) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "floorplan_top_bad: FAIL, $(1) passed"; exit 1; fi; \
+	if ! grep -q "^check_floorplan: FAIL" $$log; then echo "floorplan_top_bad: FAIL, $(1) did not finish, see $$log"; exit 1; fi; \
+	grep -E "^check_floorplan: FAULT $(5)" $$log | head -1 | sed "s/^/floorplan_top_bad: $(1) fails: /"; \
+	grep -qE "^check_floorplan: FAULT $(5)" $$log || { echo "floorplan_top_bad: FAIL, $(1) failed without the fault '$(5)'"; exit 1; }
+endef
+
+FLOORPLAN_BAD_WORK = $(CHECKS_WORK)/floorplan_top_bad
+FLOORPLAN_BAD_CONFIG = $(FLOORPLAN_BAD_WORK)/config_$(1).mk
+
+# The settings with one line changed: $(call floorplan_bad_config,NAME,VARIABLE,VALUE)
+define floorplan_bad_config
+	@mkdir -p $(FLOORPLAN_BAD_WORK)
+	@sed -E 's/^(export +$(2) *=).*/\1 $(3)/' $(TOP_CONFIG) > $(call FLOORPLAN_BAD_CONFIG,$(1))
+	@grep -qE '^export +$(2) *= $(3)$$' $(call FLOORPLAN_BAD_CONFIG,$(1)) \
+	  || { echo "floorplan_top_bad: FAIL, $(2) is not set in $(TOP_CONFIG)"; exit 1; }
+endef
+
+check-floorplan-top-bad: $(TOP_RESULTS)/3_place.def
+	$(call floorplan_bad,draw:channel-13um,$<,base,$(TOP_CONFIG),slices: the channel between .* is 13.00 um,$<)
+	$(call floorplan_bad,draw:missing-m7-band,$<,base,$(TOP_CONFIG),M7: band at .* is not 15 um from the next,$<)
+	$(call floorplan_bad,draw:narrow-m7-band,$<,base,$(TOP_CONFIG),M7: band at .* is 4.000 um wide,$<)
+	$(call floorplan_bad,draw:short-m7-band,$<,base,$(TOP_CONFIG),M7: band at .* not the die's height,$<)
+	$(call floorplan_bad_config,channel,TOP_SLICE_CHANNEL,13)
+	$(call floorplan_bad,settings:channel,$<,base,$(call FLOORPLAN_BAD_CONFIG,channel),settings: TOP_SLICE_CHANNEL is 13 um,$<)
+	$(call floorplan_bad_config,band,TOP_M7_RESERVED,4)
+	$(call floorplan_bad,settings:band,$<,base,$(call FLOORPLAN_BAD_CONFIG,band),settings: TOP_M7_RESERVED is 4 um,$<)
+	$(call floorplan_bad,revision:eco-on-base,$<,eco,$(TOP_CONFIG),pins: mc_.* is on the east side. not south,$<)
+	@echo "floorplan_top_bad: PASS, every bad input failed with its fault"
+
+check-floorplan-top-eco-bad: CHECKS_WORK = $(ECO_CHECKS_WORK)
+check-floorplan-top-eco-bad: $(TOP_ECO_RESULTS)/6_1_fill.def $(TOP_FINAL)/jarrah_msc.def
+	$(call floorplan_bad,draw:link-pin-order,$<,eco,$(TOP_CONFIG),pins: the link's pins along the south edge are not in the base's order,$(TOP_FINAL)/jarrah_msc.def)
+	$(call floorplan_bad,revision:base-on-eco,$<,base,$(TOP_CONFIG),pins: mc_.* is on the south side. not east,$(TOP_FINAL)/jarrah_msc.def)
+	@echo "floorplan_top_bad: PASS, every bad input failed with its fault"
