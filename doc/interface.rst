@@ -62,6 +62,7 @@ port                dir width  meaning
 Rules at the port:
 
 * Every accepted request gets exactly one response, unless a core reset drops it (see Resets).
+* A request that has not been taken may be withdrawn or changed.
 * ``noc_req_ready`` is registered, so it can be high while ``noc_req_valid`` is low. A
   one-entry skid buffer takes the request of the cycle in which ready falls.
 * A response, once offered, holds its value until it is taken.
@@ -121,6 +122,12 @@ Order and data:
   after ``mc_rx_valid`` for slices 2, 3, 6 and 7 and 3 cycles after it for slices 0, 1, 4 and 5,
   with the second beat in the next cycle when the fill bus is free.
 
+Writeback rate: take a stream of write misses to consecutive lines, each evicting a dirty line,
+with credits returned as the credit paragraph allows. The block leaves one cycle without a flit
+about 1,040 cycles into the stream and none afterwards, so the link carries one writeback flit
+every cycle once such a stream has run 2,000 cycles (30,000 of 30,000 cycles from cycle 2,000
+on, in both revisions).
+
 ECO revision
 ~~~~~~~~~~~~
 
@@ -152,8 +159,8 @@ another flit k + 3 cycles after the first, so the 8 credits keep one flit a cycl
 loop is 4 cycles. Two receive credits keep the fill bus busy, at one fill every 2 cycles, when
 the controller sends a fill in the cycle in which the credit comes back, and also when it
 registers the credit and sends one cycle later (the flow test ``registered_rx_credit_rate``:
-48 fills over the eight slices in 94 cycles, against 117 with the credit after the second
-beat). The counts are therefore those of the base.
+48 fills over the eight slices, the last 94 cycles after the first). The counts are therefore
+those of the base.
 
 In a core reset, ``mc_tx_valid``, ``mc_tx_write`` and ``mc_rx_credit`` may be high in the cycle
 after ``E2``. The controller's end has been in reset since before ``E1`` and takes nothing
@@ -183,7 +190,7 @@ port                dir width  meaning
 ``axi_bresp``       out 2      always OKAY (0)
 ``axi_arvalid``     in  1      read address valid
 ``axi_arready``     out 1      registered
-``axi_araddr``      in  12
+``axi_araddr``      in  12     byte address; bits 1:0 are ignored
 ``axi_rvalid``      out 1      registered
 ``axi_rready``      in  1
 ``axi_rdata``       out 32
@@ -191,11 +198,12 @@ port                dir width  meaning
 =================== === ====== ===============================================================
 
 The block takes one write and one read at a time. The write address and data may come in
-either order or together; the write takes effect at the ``reg_clk`` edge after both are held,
-and ``axi_bvalid`` rises at the next edge. A read loads its data at the edge that takes the
-address, and ``axi_rvalid`` is high in the next cycle. The ready outputs stay low until the
-response has been taken. Addresses not in the table below read as zero and ignore writes, with an
-OKAY response. Byte strobes apply to writable fields.
+either order or together; the write takes effect at the ``reg_clk`` edge after the one that
+takes the later of the two, and ``axi_bvalid`` rises at the edge after that. A read loads its
+data at the edge that takes the address, and ``axi_rvalid`` is high in the next cycle. Each
+ready output is high while its channel is idle, falls at the edge that takes its own address or
+data, and rises again at the edge that takes the response. Addresses not in the table below read
+as zero and ignore writes, with an OKAY response. Byte strobes apply to writable fields.
 
 ======= =============== ====== ===== =========================================================
 offset  name            bits   reset meaning
@@ -211,6 +219,11 @@ offset  name            bits   reset meaning
 0x028   ``WRITEBACKS``  31:0   0     writeback flits queued (victims and scan cleans); read only
 0x02C   ``SCAN_CLEANS`` 31:0   0     lines cleaned by the scanners; read only
 ======= =============== ====== ===== =========================================================
+
+Bits outside a field read as zero and ignore writes. ``STATUS`` reads the count at the
+``reg_clk`` edge that takes the address. A flit's credit is spent in the cycle in which
+``mc_tx_valid`` is high, and a returned credit counts from the cycle after ``mc_tx_credit`` is
+high (two cycles after in the ECO revision).
 
 The four counters run on ``clk``, add up to eight slice events a cycle, wrap at 2^32 and are
 cleared by a core reset only. A register read returns the counter as it stood at the
@@ -245,8 +258,7 @@ Each reset input passes a two-flop synchronizer on ``clk`` and then acts synchro
 ``E0`` the last rising edge of ``clk`` before the reset input falls, and ``E1``, ``E2`` and so on
 the edges after it. A reset input must stay low for at least four rising edges of ``clk``
 (``E1`` to ``E4``). The top leaves a core reset two cycles before the slices, so with a shorter
-pulse a transfer that a slice offers in those cycles can cross the reset: a one-cycle pulse
-in the bench let a scan clean from before the reset be counted and sent after it.
+pulse a transfer that a slice offers in those cycles can cross the reset.
 
 * From edge ``E2`` on, every ready, valid and credit output of that domain is held low, until
   the cycle after its logic has left reset. Transfers taken in the two cycles before ``E2``
@@ -274,9 +286,10 @@ reset configuration. An AXI transfer in progress when the reset comes is dropped
 
 With both resets low, the ``reg_clk`` divider stops with its state cleared once both
 synchronized resets have been asserted for two edges, so the last ``reg_clk`` pulse comes at
-``E3`` or ``E4`` and ``reg_phase`` is low after ``E5``. When ``rst_n`` is released, ``reg_clk`` starts, and the register logic leaves reset
-only after it has run four cycles with ``reg_rst_n`` released. This makes a release of both
-resets together safe at power-up.
+``E3`` or ``E4`` and ``reg_phase`` is low after ``E5``. When ``rst_n`` is released, ``reg_clk``
+starts, and the register logic leaves reset only after it has run four cycles with ``reg_rst_n``
+released, and the AXI ready outputs rise at the fifth ``reg_clk`` edge counted from ``Q3``, as
+after a register reset alone. This makes a release of both resets together safe at power-up.
 
 Meeting on one address or resource
 ----------------------------------
@@ -325,7 +338,9 @@ Every output comes from a flop, and every input feeds flops through at most one 
 port                  dir width meaning
 ===================== === ===== ===============================================================
 ``clk``               in  1
-``rst_n``             in  1     synchronous reset, active low, already synchronized by the top
+``rst_n``             in  1     synchronous reset, active low, already synchronized by the top;
+                                the top sends no request or fill in the first cycle after
+                                ``rst_n`` rises
 ``cfg_slice``         in  3     this slice's number, tied at the top
 ``cfg_scan_enable``   in  1     ``CTRL.scan_enable``
 ``cfg_threshold``     in  5     ``THRESHOLD``
@@ -362,5 +377,6 @@ port                  dir width meaning
 ``scan_out``          out 16
 ===================== === ===== ===============================================================
 
-The two beats of a fill come on consecutive or later cycles, never interleaved with another
-fill for the same slice. The top's merges keep the two beats of a writeback together.
+``rsp_*`` and ``out_*`` hold their values until taken. The two beats of a fill come on
+consecutive or later cycles, never interleaved with another fill for the same slice. The top's
+merges keep the two beats of a writeback together.

@@ -48,7 +48,7 @@ What is signed off and what is not:
 | slew, capacitance, fanout | Liberty limits, slew 320 ps | clean | clean, worst slew 268.7 ps at SS | clean, worst slew 283.6 ps at SS |
 | read hit, first response beat | at most 12 cycles | 11 | 11 | 11 |
 | requests accepted per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
-| writeback flits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
+| writeback flits per 1,000 cycles, in a stream of write misses to consecutive lines that each evict a dirty line: the link carries one writeback flit every cycle once such a stream has run 2,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 |
 | static IR drop, VDD and VSS | slice 1.0%, top 1.5% | 0.62% and 0.62% | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) | own check 1.10% and 1.07%; the command: 3.95% and 3.94% (`tool:` rows) |
 | DRC, on the deck's sampled windows | clean | 93 of 462 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws | 947 of 4,732 windows clean, in each of two draws |
 | LVS, equivalence, routing | clean | clean | clean | clean |
