@@ -194,7 +194,7 @@ and timed on the base layout's sign-off extraction.
        height to spare.
      - goals check of the top's sign-off (die area); the top's floorplan check,
        ``check-floorplan-top`` on the placed base in CI and in ``make signoff``, and
-       ``check-floorplan-top-eco`` on the ECO revision's final layout in ``make signoff``
+       ``check-floorplan-top-eco`` on the ECO revision's routed layout in ``make signoff``
    * - 24
      - The plan counted 64 pin places in a 15 um period of M7; after the band, its margins,
        the straps and the rule's clearance there are 48.7 (the base found 1,425 over 29.3
@@ -294,6 +294,8 @@ and timed on the base layout's sign-off extraction.
      - The ECO's configuration includes the base's limits (0.5 and 0.45 ns), so constraints
        that fell back to 500 and 450 ps would still pass its port check.
      - low
-     - The budgets report reads the external delay that the worst path of each port group
-       carries and fails unless it is the ECO's.
-     - ``make report-eco-budgets`` with the ECO's constraints
+     - Fixed: the ECO's configuration includes its own locked limits, the base's with the
+       NoC port at 0.625 ns and the link at 0.6 ns, so its ``sdc`` check fails budgets
+       under 625 and 600 ps; the ECO's layout with the base's constraints fails it
+       (runs/08_port_limits_and_floorplan.rst).
+     - ``sdc`` check of the ECO's sign-off

@@ -96,6 +96,13 @@ run of 198ff08            top      sign-off     +46.5     0          +5.0     --
                                                                                              (``tool:`` rows)
 run of 198ff08            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: slack
                                                                                              (row 25) alone; ir open
+ECO, base's budgets       top ECO  sign-off     +55.7     --         +6.9     --       --    FAIL sdc (625/600 ps
+(8f5b2c3)                          timing                                                    limits), as it should
+run of 5bc2803            slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
+run of 5bc2803            top      sign-off     +46.5     0          +5.0     --       0     SIGNOFF OPEN: ir
+                                                                                             (``tool:`` rows)
+run of 5bc2803            top ECO  sign-off     -69.3     --         --       --       --    slack fail, sdc pass;
+                                   (partial)                                                 drc running at stop
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -108,7 +115,9 @@ Records: Sizes and the write-queue depth (first synthesis), Placement of both le
 placement and the west fill register), Clock trees, routing and the first sign-off (up to the
 top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (up to the ECO on
 runs within 50 um, and the tenth and eleventh attempts), I/O ECO revision: the layout stage,
-and Release 1.0 (the release run and the runs after it). In the sign-off rows setup and hold are
+Release 1.0 (the release run and the runs after it), and The I/O ECO revision's port limits
+and the top's floorplan check (the base's budgets on the ECO, and the run of commit
+``5bc2803``). In the sign-off rows setup and hold are
 sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
 its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for each level.

@@ -1,0 +1,145 @@
+The I/O ECO revision's port limits and the top's floorplan check
+================================================================
+
+Two targets of the requirements were held by nothing but files that the team edits: the ECO
+revision's port budgets of 625 ps (NoC) and 600 ps (link), which stood only in the
+constraints' revision switch, and the top's floorplan targets, whose check no make target,
+CI step or ``make signoff`` called. Commits ``f92b1d7`` and ``89493f8`` bring both under
+checks; neither changes the design, a constraint or a layout script.
+
+The ECO revision's limits
+-------------------------
+
+``signoff/jarrah_msc_eco.limits.toml`` is the locked copy of the ECO's limits: the base's,
+with the ``noc_*`` ports at ``[0.0, 0.625]`` ns and the ``mc_*`` ports at ``[0.0, 0.6]`` ns,
+in and out. The ECO's configuration includes it in place of the base's limits file, so that
+its ``sdc`` check binds the ECO's constraints' budgets to at least 625 and 600 ps. Before, it
+accepted any NoC budget from 500 ps and any link budget from 450 ps. ``checks-eco`` now times
+the ECO's flat netlist with ``constraints/jarrah_msc_eco.sdc`` and reads the top's IR share
+from the ECO's limits.
+
+The ECO revision's layout with the base's constraints (500 and 450 ps) fails the ECO's
+sign-off. A copy of ``signoff/jarrah_msc_eco.toml`` with both modes' ``sdc`` set to
+``constraints/jarrah_msc.sdc``, written outside the tree by ``sed``, was run once with
+``signoff run COPY --only timing -j 4 --out build/signoff/eco_base_budgets`` on the layout of
+commit ``8f5b2c3`` (the same DEF, checksum ``1237352f...``, as the run below), from 09:44 to
+10:41 UTC beside the run below:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1106 s
+   PASS  clocks       13 of 13 items passed, 3401 s
+   FAIL  sdc          20 of 22 items passed, 3404 s
+           fail input_delay/func: mc_rx_data[0], mc_rx_data[100], mc_rx_data[101] and 517 more: [0, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.6); noc_req_addr[0], noc_req_addr[10], noc_req_addr[11] and 558 more: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.625)
+           fail output_delay/func: mc_rx_credit, mc_tx_addr[0], mc_tx_addr[10] and 552 more: [0, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.6); noc_req_ready, noc_rsp_data[0], noc_rsp_data[100] and 524 more: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.625)
+   SIGNOFF FAIL jarrah_msc_eco_base_budgets (not signed off): 7 passed; failed: sdc; not run: ...
+
+Slack passes there, since the base's budgets leave the block 125 ps more at the NoC port
+(setup +55.7 ps): the ``sdc`` check is what holds the revision to its own budgets.
+
+The top's floorplan check
+-------------------------
+
+``scripts/check_floorplan.tcl`` now holds the top's settings to the targets themselves (a
+channel of at most 12 um, an M7 period of 15 um with a third of it reserved), where it read
+the band's width from the settings that it checked; holds each reserved M7 band to the die's
+whole height, with no band missing at either edge; and, with ``CHECK_REVISION=eco``, holds the
+ECO revision's link pins to the south edge below slices 6 and 7, in the base's order up the
+east edge. It runs in CI (``check-floorplan-top`` on the placed top) and in ``make signoff``:
+``checks`` on the base's placed and routed databases, ``checks-eco`` on the ECO's routed
+database.
+
+The final DEFs carry no routing blockage: the stock final report takes them off before it
+writes the DEF (the base's ``6_final.odb`` holds its 60 M7 bands, its ``6_final.def`` none).
+The ECO revision's check on its final DEF therefore failed at first (``M7: 0 reserved
+bands``), and the routed checks read the database that the final report starts from
+(``6_1_fill``), written as DEF by ``flow/scripts/write_def.tcl``.
+
+On the layouts of commit ``8f5b2c3`` (those of the run below), run from commit ``89493f8``'s
+scripts at 09:20 and 09:40 UTC:
+
+.. code-block:: text
+
+   base, 3_place:   utilization 79.9% (cells 11487 um2, macros 357124 um2, core 461482 um2)
+                    check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets
+   base, 6_1_fill:  check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets
+   ECO, 6_1_fill:   check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets
+
+Each bad input fails with its own fault (``check-floorplan-top-bad`` on the base's placed DEF,
+``check-floorplan-top-eco-bad`` on the ECO's routed DEF; the drawn cases come from
+``tests/cases/floorplan_top_bad.tcl``):
+
+.. code-block:: text
+
+   floorplan_top_bad: draw:channel-13um fails: check_floorplan: FAULT slices: the channel between u_slice2 and u_slice3 is 13.00 um
+   floorplan_top_bad: draw:missing-m7-band fails: check_floorplan: FAULT M7: band at 440.112 um is not 15 um from the next
+   floorplan_top_bad: draw:narrow-m7-band fails: check_floorplan: FAULT M7: band at 455.112 um is 4.000 um wide
+   floorplan_top_bad: draw:short-m7-band fails: check_floorplan: FAULT M7: band at 455.112 um spans 0.000 to 496.060 um, not the die's height
+   floorplan_top_bad: settings:channel fails: check_floorplan: FAULT settings: TOP_SLICE_CHANNEL is 13 um, over 12 um
+   floorplan_top_bad: settings:band fails: check_floorplan: FAULT settings: TOP_M7_RESERVED is 4 um, not a third of the M7 period
+   floorplan_top_bad: revision:eco-on-base fails: check_floorplan: FAULT pins: mc_rx_credit is on the east side, not south
+   floorplan_top_bad: PASS, every bad input failed with its fault
+   floorplan_top_bad: draw:link-pin-order fails: check_floorplan: FAULT pins: the link's pins along the south edge are not in the base's order up the east edge
+   floorplan_top_bad: revision:base-on-eco fails: check_floorplan: FAULT pins: mc_rx_credit is on the south side, not east
+   floorplan_top_bad: PASS, every bad input failed with its fault
+
+The 13 um channel also breaks the slice pitch (``the pitch of u_slice3 is 228.000 um, not a
+multiple of the M7 pitch``); the other revision's targets give one fault for each of the 1,075
+link pins (and, on the ECO layout, one more each for leaving the spine).
+
+The run of commit 5bc2803
+-------------------------
+
+``make signoff SIGNOFF_JOBS="10 --record"`` on a clean clone of commit ``5bc2803``, from 09:42
+UTC. Its build folder held the layouts built at 09:11 to 09:37 from a clean clone of commit
+``8f5b2c3`` with ``make finish-slice views-slice finish-top finish-top-eco``; every stage key
+of the new commit equalled those, so no layout stage ran again (only the slice's timing
+views were rewritten, with the same content). The ECO's final DEF has the checksum of the
+run of commit ``198ff08`` (``1237352f...``).
+
+============================== =========== ==================================================
+step                           ended (UTC) result
+============================== =========== ==================================================
+slice, whole sign-off          10:25       ``SIGNOFF PASS`` (28 passed), +87.3 / +5.6 ps
+base top, whole sign-off       12:27       ``SIGNOFF OPEN`` (ir ``tool:`` rows), +46.5 ps
+                                           setup, DRC 0 beyond 404,228 stock markers,
+                                           789.6 mW
+ECO revision, whole sign-off   running     at 14:45 every check had passed but ``slack``
+                                           (-69.3 ps) and ``ir`` (``tool:`` rows), with
+                                           ``drc`` and the project checks after it still
+                                           running
+============================== =========== ==================================================
+
+At 12:37 the make's recipe shell was stopped (the ECO's sign-off ran on), so that the
+project's checks could start beside it without the make repeating them. The light ones ran
+from the same clone and build folder from 12:38; all passed:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains, longest 1098 flops, 5555 clock cycles         (slice)
+   scan_shift: PASS, 32 chains, longest 1098 flops, 5683 clock cycles         (top)
+   four_state: PASS, msc_slice, 70 cycles checked
+   four_state: PASS, jarrah_msc, 111 cycles checked
+   count_slvt: PASS, within the limit of 35.0%                                (slice, top)
+   clock_skew: PASS, within 62.5 ps                                           (SS, TT, FF, both levels)
+   check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets     (base, 3_place and 6_1_fill)
+   floorplan_top_bad: PASS, every bad input failed with its fault
+
+The ECO revision's whole sign-off so far, with its own limits:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 840 s
+   PASS  electrical   13 of 13 items passed, 1639 s
+   FAIL  slack        35 of 36 items passed, 1657 s
+           fail setup/func/SS: -0.069301 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all
+   OPEN  ir           0 of 2 items passed, 3942 s
+   PASS  sdc          22 of 22 items passed, 4047 s
+   PASS  routing      6 of 6 items passed, 4111 s
+
+Not run in this run: the base's flat timing and IR share (``check-flat-timing``,
+``check-ir-top``) and ``checks-eco``, which were to follow the ECO's sign-off; the session's
+time ran out first. Their last figures are those of the run of commit ``198ff08`` on the same
+layouts (runs/07_release.rst), except that ``checks-eco`` now times the ECO with its own
+constraints, which no run has done yet, and holds its floorplan, which ran at 09:40 on the
+same layout (above).

@@ -19,7 +19,16 @@ entry (design review row 28), and `1918ed0` lets the ECO stage's repair rounds g
 flow reads any slew or capacitance over the limits. Of the others, `2cc40f3` adds the ECO
 revision's own checks to `make signoff` (`checks-eco`), `77bf7a9` adds options to the ECO
 stage that are off by default (its layout is unchanged), and the rest add records and
-documents.
+documents. Commits `f92b1d7` (the ECO revision's own locked limits in its sign-off, and
+`checks-eco` on its own constraints), `89493f8` (the top's floorplan check in CI and `make
+signoff`) and `5bc2803` (interface wording) change no design, constraint or layout script.
+
+The latest run, of commit `5bc2803` (runs/08_port_limits_and_floorplan.rst), gave the same
+figures on the same layouts: slice `SIGNOFF PASS`, base `SIGNOFF OPEN` on the IR `tool:` rows
+alone, and in the ECO revision's sign-off under its own limits every check finished by
+14:45 UTC passed but slack (-69.3 ps) and the IR `tool:` rows, with `sdc` passing at 625 and
+600 ps; its DRC and the own checks after it had not finished when the session stopped. The
+ECO's layout with the base's 500 and 450 ps constraints fails its `sdc` check.
 
 The figures below come from one run of all of it: `make signoff SIGNOFF_JOBS="10 --record"`
 on a clean clone of commit `198ff08` (the design of `1918ed0`) with an empty build folder, on
@@ -108,6 +117,10 @@ cause:
   the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
   reads a block's hold worse than the block alone; the chains are still stitched by location,
   not by clock leaf.
+- **I/O ECO revision, the run of commit `5bc2803` unfinished**: its whole sign-off under its
+  own limits (DRC and the checks after it) and `checks-eco`, which now times it with its own
+  constraints, had not finished when the session stopped; the base's flat timing and IR share
+  were not run in that run either (runs/08_port_limits_and_floorplan.rst).
 - **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
   1 as seen by the clean event), which differs only after a one-cycle core reset that the
   interface rules out; the command's own proof of it ends undecided.
@@ -116,7 +129,8 @@ cause:
 
 `make signoff` ends with the project's own checks (`scripts/checks.mk`, each seen to fail once
 on a bad input): `checks` on the slice and the base, then `checks-eco` on the ECO revision's
-final layout, both in this run (runs/07_release.rst):
+final layout, both in the run of commit `198ff08` (runs/07_release.rst), except the floorplan
+rows, which are new (runs/08_port_limits_and_floorplan.rst):
 
 | check | make target | slice and base (`checks`) | ECO revision (`checks-eco`) |
 |---|---|---|---|
@@ -126,7 +140,8 @@ final layout, both in this run (runs/07_release.rst):
 | clock insertion and skew | `check-skew-slice`, `check-skew-top` | pass at SS, TT and FF | not run (the tree is frozen; sign-off's clocks check passed) |
 | flat timing | `check-flat-timing` | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.6 ps between registers |
 | top's IR share, at most 1.5% | `check-ir-top` | pass: VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass: VDD 1.10%, VSS 1.07% |
-| port budgets at 625 and 600 ps | `report-eco-budgets` | not part of `checks` | not part of `checks-eco`; run after: fail, NoC inputs -69.3 ps at SS; other groups and hold met |
+| floorplan, pins, bands, macros, chains, layers | `check-floorplan-top`, `check-floorplan-top-routed`, `check-floorplan-top-eco`, and their bad inputs | pass: the placed and the routed base; the 7 bad inputs fail, each with its fault (run of `5bc2803`) | pass on the routed ECO layout, and 2 bad inputs fail (09:40, runs/08_port_limits_and_floorplan.rst); not yet run in a `checks-eco` |
+| port budgets at 625 and 600 ps, by port group | `report-eco-budgets` (a report; the ECO sign-off's `sdc` check holds the budgets) | not part of `checks` | not part of `checks-eco`; run after the run of `198ff08`: fail, NoC inputs -69.3 ps at SS; other groups and hold met |
 
 ## Status
 
@@ -160,15 +175,26 @@ doc/integration.rst), and the closure pass (runs/05_closure.rst):
   outputs at 600 ps without a relaunch register (+29.1 ps at SS in the run of commit
   `198ff08`; +13.8 ps in the release run).
 - The ECO revision's receive credit (design review row 28): it returns 3 cycles after the
-  fill, as in the base (commit `0bf679b`); the bench's flow test `registered_rx_credit_rate`,
-  with a controller that counts the credit a cycle after sampling it, takes 94 cycles for 48
-  fills (117, and a fail, on the unfixed patch), and the revision's whole sign-off in the run
-  of commit `198ff08` passed every check on that layout but slack and its IR `tool:` rows.
+  fill, as in the base (commit `0bf679b`); in the bench's flow test
+  `registered_rx_credit_rate`, with a controller that counts the credit a cycle after
+  sampling it, 48 fills over the eight slices end 94 cycles after the first.
 - The ECO stage's repair rounds go on while the flow reads a slew or capacitance over the
   limits (commit `1918ed0`), which cleared the one slew pin of the layout of commit
   `e6ac6ab`.
-- `make signoff` runs the ECO revision's own checks on its final layout (`checks-eco`), and
-  the deck's second draw on the ECO revision is clean, like those of the slice and the base.
+- `make signoff` runs the ECO revision's own checks on its layout (`checks-eco`), and the
+  deck's second draw on the ECO revision is clean, like those of the slice and the base.
+- The ECO revision's port budgets (design review row 30): its sign-off configuration includes
+  its own locked limits (`signoff/jarrah_msc_eco.limits.toml`, NoC at 0.625 ns and link at
+  0.6 ns), so its `sdc` check fails constraints at the base's 500 and 450 ps, as shown once on
+  its layout (runs/08_port_limits_and_floorplan.rst); `checks-eco` times its flat netlist with
+  its own constraints.
+- The top's floorplan targets (design review row 23): `scripts/check_floorplan.tcl` holds the
+  top to two rows of four slices, channels of at most 12 um, the pins' sides (the link on the
+  south edge below slices 6 and 7, in the base's order, in the ECO revision), M1 to M7 and a
+  reserved M7 band of 5 um in every 15 um over the die's height, and the settings to the same
+  targets; CI runs it on the placed top and `make signoff` on the placed and routed base and
+  the routed ECO revision, each with bad inputs that must fail
+  (runs/08_port_limits_and_floorplan.rst).
 
 The outlines (doc/plan.rst, RTL freeze):
 
@@ -182,7 +208,8 @@ The outlines (doc/plan.rst, RTL freeze):
 `make test` runs what CI runs on every landing: the sign-off command's lock, design,
 testbench, coverage and mutant checks, the SRAM unit tests, the slice through global placement
 with its constraint, macro and supply checks, equivalence of that netlist to the RTL, the
-early constraint checks of both levels, the floorplan check, and the testbench on the I/O ECO
+early constraint checks of both levels, the floorplan check of both levels placed (the top's
+with its bad inputs), and the testbench on the I/O ECO
 revision's patched copy. `make place-slice` and `make place-top` run the layout flow to
 placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to GDS, and
 `make signoff` rebuilds all three and runs a whole sign-off of each, then the own checks.
@@ -190,7 +217,9 @@ placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to G
 its checksums. `runs/signoff.csv` is written by the sign-off command (`signoff run ...
 --record`), which compares each later run's main figures with it. `make model` runs the
 protocol models (it needs Debian's `rumur`). CI passed in 12 minutes on a clean clone of commit
-`0a255f0` (six sign-off jobs, beside the own checks of the run above), whose files other than
+`0a255f0` (six sign-off jobs, beside the own checks of the run above); it was not run here on
+commits `f92b1d7` to `5bc2803`, which add the top's placement and floorplan check to it, before
+they landed. Commit `0a255f0`'s files other than
 documents are those of this commit.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
