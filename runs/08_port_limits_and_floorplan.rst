@@ -143,3 +143,132 @@ time ran out first. Their last figures are those of the run of commit ``198ff08`
 layouts (runs/07_release.rst), except that ``checks-eco`` now times the ECO with its own
 constraints, which no run has done yet, and holds its floorplan, which ran at 09:40 on the
 same layout (above).
+
+The run of commit f06e85f
+-------------------------
+
+The I/O ECO revision's whole sign-off under its own limits, with ``--record``, and
+``checks-eco``, which the run of commit ``5bc2803`` left unfinished. Commit ``f06e85f``
+changes records and documents only, so its layouts are those of ``5bc2803``.
+
+A clean clone of commit ``f06e85f`` with an empty build folder rebuilt the three layouts
+with ``make finish-slice views-slice finish-top finish-top-eco`` on four threads, from 15:50
+to 16:23 UTC. The ECO revision's final DEF has the checksum of the runs of commits ``198ff08``
+and ``5bc2803`` (``1237352f...``); the other two DEFs' checksums were not compared with
+earlier runs, and the figures that the slice's sign-off recorded equal the earlier ones. The
+sign-off command and the checks were then started by
+hand in the order of ``make signoff``, with one whole sign-off at a time and the light checks
+beside them:
+
+============================== =========== ==================================================
+step                           ended (UTC) result
+============================== =========== ==================================================
+slice, whole sign-off          17:25       ``SIGNOFF PASS`` (28 passed), +87.3 / +5.6 ps;
+(``-j 4 --record``)                        the 15 figures written equal those in
+                                           ``runs/signoff.csv``
+ECO revision, whole sign-off   20:24       ``SIGNOFF FAIL`` on ``slack`` alone (-69.3 ps),
+(``-j 10 --record``)                       ``ir`` open on its ``tool:`` rows; 28 passed, DRC
+                                           among them; the 16 figures written equal those
+                                           in ``runs/signoff.csv``
+base top, whole sign-off       not run     its last whole sign-off with ``--record`` is the
+                                           run of commit ``5bc2803`` on the same layouts
+                                           (above): ``SIGNOFF OPEN`` on the IR ``tool:`` rows
+============================== =========== ==================================================
+
+The base's whole sign-off was left out because it would not have ended, with the checks that
+read it, inside the session's time; the ECO revision's came first, since it was the one
+unfinished. The slice's ran on four jobs beside the layout build and CI's pre-check.
+
+The ECO revision's whole sign-off, with its own limits:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 943 s
+           note: clock_tree: frozen.except allows 521 changes
+   PASS  gatesim      24 of 24 items passed, 1087 s
+   PASS  electrical   13 of 13 items passed, 1642 s
+   FAIL  slack        35 of 36 items passed, 1662 s
+           fail setup/func/SS: -0.069301 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all
+   PASS  power        3 of 3 items passed, 1663 s
+   PASS  lvs          7 of 7 items passed, 3337 s
+   OPEN  ir           0 of 2 items passed, 4047 s
+           fail drop/VDD: 3.9498 % (at most 1.5), 24.9 mV at u_slice7 (787.599, 111.153) [open: tool: ...]
+           fail drop/VSS: 3.9395 % (at most 1.5), 24.8 mV at u_slice6 (562.599, 111.537) [open: tool: ...]
+   PASS  routing      6 of 6 items passed, 4944 s
+   PASS  clocks       13 of 13 items passed, 5023 s
+   PASS  sdc          22 of 22 items passed, 5026 s
+   PASS  drc          3 of 3 items passed, 10703 s
+           note: the deck ran on 947 of the die's 4732 windows; --seed draws others
+           note: 422971 markers lie in 13 rules that stock blocks break too, and are not judged
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL jarrah_msc_eco (not signed off): 28 passed; failed: slack; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Its hold is +6.9 ps (FF), its power 790.8 mW on the workload run at SS, its placed standard
+cells 94,411 and its synthesis 41,961 cells, as in the run of commit ``198ff08``. The deck's
+windows ran from 18:31 to 20:23, beside the flat timing below.
+
+``slack`` fails as in every run of this layout, at the NoC inputs (design review row 25). The
+IR ``tool:`` rows were tried again in signoff 1.6d and read as before: 3.9498% (VDD, at
+u_slice7's middle node) and 3.9395% (VSS, at u_slice6's).
+
+The project's checks, from the same clone and build folder. ``checks-eco`` was run as its
+parts: ``check-four-state-eco``, ``check-floorplan-top-eco`` and its bad inputs at 17:09,
+then the scan shift, flat timing and IR share with the ECO's variables of ``checks-eco``
+(its netlist, DEF, chains, constraints ``constraints/jarrah_msc_eco.sdc``, limits
+``signoff/jarrah_msc_eco.limits.toml``, and this run's extraction and power of it):
+
+.. code-block:: text
+
+   four_state: PASS, jarrah_msc, 113 cycles checked
+   check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets
+   floorplan_top_bad: draw:link-pin-order fails: check_floorplan: FAULT pins: the link's pins along the south edge are not in the base's order up the east edge
+   floorplan_top_bad: revision:base-on-eco fails: check_floorplan: FAULT pins: mc_rx_credit is on the south side, not east
+   floorplan_top_bad: PASS, every bad input failed with its fault
+   scan_shift: PASS, 32 chains, longest 1179 flops, 6088 clock cycles
+   flat_timing: func SS setup: worst 87.3 ps between registers, -20.5 ps at the ports
+   flat_timing: func SS hold: worst 29.0 ps between registers, -20.8 ps at the ports
+   flat_timing: PASS, func at SS
+   flat_timing: func FF hold: worst 5.6 ps between registers, 8.9 ps at the ports
+   flat_timing: PASS, func at FF
+   flat_timing: shift SS hold: worst 29.0 ps between registers, -20.8 ps at the ports
+   flat_timing: PASS, shift at SS
+   flat_timing: shift FF hold: worst 5.6 ps between registers, 8.8 ps at the ports
+   flat_timing: PASS, shift at FF
+   ir_top: PASS, VDD 1.10% at u_slice7 M6 (762.612, 151.653) (top cells 0.45%, slice landings 1.10%); VSS 1.07% at u_slice7 M6 (752.612, 152.037) (top cells 0.49%, slice landings 1.07%); limit 1.5%; slice cells in all VDD 1.92%, VSS 1.93% against 2.5% (not judged); 40 s
+
+The four-state, floorplan and scan checks ran from 17:09 to 18:48 beside the sign-off, the
+flat timing from 18:53 to 20:21 beside its DRC, and the IR share at 20:26, after it.
+
+This is the first flat timing of the revision under its own constraints. Between registers it
+reads as under the base's (setup +87.3 ps, hold +5.6 ps). The check judges only paths between
+registers; at the ports it reports what the constraints give when each budget is referred,
+as the SDC writes it, to the one reference register's clock pin: -20.5 ps of setup (the
+``noc_rsp_ready`` path to the response node's head gate, and ``mc_tx_data[252]``) and
+-20.8 ps of hold at SS (``mc_rx_data[439]`` into its landing register, whose clock arrives
+208 ps after the reference register's on the early path). The sign-off refers each budget to
+the port registers' mean clock arrival and judges the ports itself: there every hold item
+passed and setup failed only at the four NoC input ends. The flat reading of the link's input
+hold under the reference register is a weakness of the constraints' form that no check
+judges; it is listed in the README.
+
+The base's and the slice's checks (``checks``), light ones beside the slice's sign-off:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains, longest 1098 flops, 5555 clock cycles         (slice)
+   scan_shift: PASS, 32 chains, longest 1098 flops, 5683 clock cycles         (top)
+   four_state: PASS, jarrah_msc, 111 cycles checked
+   four_state: PASS, msc_slice, 70 cycles checked
+   count_slvt: build/msc_slice/final/msc_slice.def: 312 of 62425 standard cells are SLVT (0.5%)
+   count_slvt: build/jarrah_msc/final/jarrah_msc.def: 6630 of 93932 standard cells are SLVT (7.1%)
+   clock_skew: PASS, msc_slice SS / TT / FF, within 62.5 ps
+   Error: clock_skew.tcl, 68 clock_skew: SKEW_SPEF build/signoff/jarrah_msc/parasitics/SS.spef is missing
+   skew_top_SS: FAIL
+   check_floorplan: PASS, jarrah_msc meets its floorplan and scan targets     (base, 3_place and 6_1_fill)
+   floorplan_top_bad: PASS, every bad input failed with its fault             (7 bad inputs)
+
+``check-skew-top``, ``check-flat-timing`` and ``check-ir-top`` of the base read the base's
+sign-off extraction and power, which this run did not make, so they did not run:
+``check-skew-top`` failed on its missing input, as it should, and the other two were not
+started. Their last results are those of the run of commit ``198ff08`` on the same layouts
+(runs/07_release.rst).

@@ -103,6 +103,9 @@ run of 5bc2803            top      sign-off     +46.5     0          +5.0     --
                                                                                              (``tool:`` rows)
 run of 5bc2803            top ECO  sign-off     -69.3     --         --       --       --    slack fail, sdc pass;
                                    (partial)                                                 drc running at stop
+run of f06e85f            slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
+run of f06e85f            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: slack
+                                                                                             (row 25) alone; ir open
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -116,8 +119,8 @@ placement and the west fill register), Clock trees, routing and the first sign-o
 top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (up to the ECO on
 runs within 50 um, and the tenth and eleventh attempts), I/O ECO revision: the layout stage,
 Release 1.0 (the release run and the runs after it), and The I/O ECO revision's port limits
-and the top's floorplan check (the base's budgets on the ECO, and the run of commit
-``5bc2803``). In the sign-off rows setup and hold are
+and the top's floorplan check (the base's budgets on the ECO, and the runs of commits
+``5bc2803`` and ``f06e85f``). In the sign-off rows setup and hold are
 sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
 its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for each level.

@@ -23,11 +23,14 @@ documents. Commits `f92b1d7` (the ECO revision's own locked limits in its sign-o
 `checks-eco` on its own constraints), `89493f8` (the top's floorplan check in CI and `make
 signoff`) and `5bc2803` (interface wording) change no design, constraint or layout script.
 
-The latest run, of commit `5bc2803` (runs/08_port_limits_and_floorplan.rst), gave the same
-figures on the same layouts: slice `SIGNOFF PASS`, base `SIGNOFF OPEN` on the IR `tool:` rows
-alone, and in the ECO revision's sign-off under its own limits every check finished by
-14:45 UTC passed but slack (-69.3 ps) and the IR `tool:` rows, with `sdc` passing at 625 and
-600 ps; its DRC and the own checks after it had not finished when the session stopped. The
+The latest runs are those of commits `5bc2803` and `f06e85f`
+(runs/08_port_limits_and_floorplan.rst), each on layouts rebuilt from the committed files in a
+clean clone; in both, the ECO revision's final DEF has the checksum of the run of `198ff08`
+below. The run of `5bc2803` signed off the slice (`SIGNOFF PASS`) and the base (`SIGNOFF OPEN` on the IR `tool:` rows alone) with `--record`.
+The run of `f06e85f` signed off the slice again (`SIGNOFF PASS`) and the ECO revision under its
+own limits, with `--record` (`SIGNOFF FAIL` on slack alone, -69.3 ps, with DRC passing and
+the IR `tool:` rows open), and ran `checks-eco`, whose flat timing now reads the ECO's own
+constraints; it did not run the base's whole sign-off or the base's checks that read it. The
 ECO's layout with the base's 500 and 450 ps constraints fails its `sdc` check.
 
 The figures below come from one run of all of it: `make signoff SIGNOFF_JOBS="10 --record"`
@@ -35,7 +38,9 @@ on a clean clone of commit `198ff08` (the design of `1918ed0`) with an empty bui
 2026-12-22 from 19:37 UTC to 00:10 UTC the next day (runs/07_release.rst, "The run of
 commit 198ff08"). The run rebuilt the slice, the base top and the ECO revision from the
 committed files, ran a whole sign-off of each with `--record`, and then the project's own
-checks of both revisions. The commits after `198ff08` change records and documents only.
+checks of both revisions. The commits after `198ff08` change no layout; the runs of
+`5bc2803` (slice, base) and `f06e85f` (slice, ECO revision) read the same setup, hold, power
+and verdicts on the same layouts.
 
 What is signed off and what is not:
 
@@ -117,10 +122,18 @@ cause:
   the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
   reads a block's hold worse than the block alone; the chains are still stitched by location,
   not by clock leaf.
-- **I/O ECO revision, the run of commit `5bc2803` unfinished**: its whole sign-off under its
-  own limits (DRC and the checks after it) and `checks-eco`, which now times it with its own
-  constraints, had not finished when the session stopped; the base's flat timing and IR share
-  were not run in that run either (runs/08_port_limits_and_floorplan.rst).
+- **Base, the own checks that read its sign-off**: `check-skew-top`, `check-flat-timing` and
+  `check-ir-top` of the base read its sign-off's extraction and power, and last ran in the run
+  of `198ff08` on the same layouts (all passed). The run of `f06e85f` did not make the base's
+  sign-off, so its `check-skew-top` failed on the missing extraction and the other two were
+  not started (runs/08_port_limits_and_floorplan.rst).
+- **I/O ECO revision, the link inputs' hold as the constraints state it**: flat timing under
+  `constraints/jarrah_msc_eco.sdc`, which refers each budget to one reference register's clock
+  pin, reads -20.8 ps of hold at SS from `mc_rx_data[439]` into its landing register (8.9 ps
+  at FF), and -20.5 ps of setup at SS at `noc_rsp_ready` and `mc_tx_data[252]`. The flat check
+  judges only paths between registers; the sign-off, which refers each budget to the port
+  registers' mean clock arrival, passes hold at every port in every corner. The cause of the
+  gap at the link inputs was not traced further.
 - **Mutant survivor within the bars**: the slice's #107 (the dirty-row table's reset stuck at
   1 as seen by the clean event), which differs only after a one-cycle core reset that the
   interface rules out; the command's own proof of it ends undecided.
@@ -129,18 +142,19 @@ cause:
 
 `make signoff` ends with the project's own checks (`scripts/checks.mk`, each seen to fail once
 on a bad input): `checks` on the slice and the base, then `checks-eco` on the ECO revision's
-final layout, both in the run of commit `198ff08` (runs/07_release.rst), except the floorplan
-rows, which are new (runs/08_port_limits_and_floorplan.rst):
+final layout. Results are from the run of commit `f06e85f`
+(runs/08_port_limits_and_floorplan.rst) where it ran them, and otherwise from the run of
+commit `198ff08` on the same layouts (runs/07_release.rst), as each cell says:
 
 | check | make target | slice and base (`checks`) | ECO revision (`checks-eco`) |
 |---|---|---|---|
-| scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass: the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist | pass: 32 chains, longest 1,179 flops, with the 520 landing registers |
-| four-state reset | `check-four-state`, `check-four-state-eco` | pass at both levels (70 and 111 cycles) | pass on the patched RTL (113 cycles) |
-| SLVT share, at most 35% | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% (1.5% with the slices) | not run |
-| clock insertion and skew | `check-skew-slice`, `check-skew-top` | pass at SS, TT and FF | not run (the tree is frozen; sign-off's clocks check passed) |
-| flat timing | `check-flat-timing` | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass, func and shift at SS and FF: setup +87.3 ps, hold +5.6 ps between registers |
-| top's IR share, at most 1.5% | `check-ir-top` | pass: VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass: VDD 1.10%, VSS 1.07% |
-| floorplan, pins, bands, macros, chains, layers | `check-floorplan-top`, `check-floorplan-top-routed`, `check-floorplan-top-eco`, and their bad inputs | pass: the placed and the routed base; the 7 bad inputs fail, each with its fault (run of `5bc2803`) | pass on the routed ECO layout, and 2 bad inputs fail (09:40, runs/08_port_limits_and_floorplan.rst); not yet run in a `checks-eco` |
+| scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass (`f06e85f`): the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist | pass (`f06e85f`): 32 chains, longest 1,179 flops, with the 520 landing registers |
+| four-state reset | `check-four-state`, `check-four-state-eco` | pass at both levels (70 and 111 cycles; `f06e85f`) | pass on the patched RTL (113 cycles; `f06e85f`) |
+| SLVT share, at most 35% | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% (1.5% with the slices; `f06e85f`) | not run |
+| clock insertion and skew | `check-skew-slice`, `check-skew-top` | slice: pass at SS, TT and FF (`f06e85f`); top: pass at SS, TT and FF (`198ff08`; in `f06e85f` it failed on its missing input, the base's sign-off extraction, which that run did not make) | not run (the tree is frozen; sign-off's clocks check passed) |
+| flat timing | `check-flat-timing` | pass (`198ff08`), func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass (`f06e85f`), with the ECO's own constraints, func and shift at SS and FF: setup +87.3 ps, hold +5.6 ps between registers (the ports, which the check reports but does not judge, in the open rows) |
+| top's IR share, at most 1.5% | `check-ir-top` | pass (`198ff08`): VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass (`f06e85f`): VDD 1.10%, VSS 1.07%, read against the ECO's limits |
+| floorplan, pins, bands, macros, chains, layers | `check-floorplan-top`, `check-floorplan-top-routed`, `check-floorplan-top-eco`, and their bad inputs | pass (`f06e85f`): the placed and the routed base; the 7 bad inputs fail, each with its fault | pass on the routed ECO layout, and its 2 bad inputs fail (`f06e85f`) |
 | port budgets at 625 and 600 ps, by port group | `report-eco-budgets` (a report; the ECO sign-off's `sdc` check holds the budgets) | not part of `checks` | not part of `checks-eco`; run after the run of `198ff08`: fail, NoC inputs -69.3 ps at SS; other groups and hold met |
 
 ## Status
@@ -216,11 +230,11 @@ placement, `make finish-slice`, `make finish-top` and `make finish-top-eco` to G
 `make handoff` writes the hand-off views with their manifest and `make handoff-verify` checks
 its checksums. `runs/signoff.csv` is written by the sign-off command (`signoff run ...
 --record`), which compares each later run's main figures with it. `make model` runs the
-protocol models (it needs Debian's `rumur`). CI passed in 12 minutes on a clean clone of commit
-`0a255f0` (six sign-off jobs, beside the own checks of the run above); it was not run here on
-commits `f92b1d7` to `5bc2803`, which add the top's placement and floorplan check to it, before
-they landed. Commit `0a255f0`'s files other than
-documents are those of this commit.
+protocol models (it needs Debian's `rumur`). CI passed in 33 minutes on a clean clone of commit
+`f06e85f` with an empty home folder (eight sign-off jobs, beside the layout build of the run
+of that commit); it builds the slice to GDS and the top through placement for the floorplan
+checks. Commit `f06e85f`'s files other than records and documents are those of this
+commit.
 
 The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and KLayout. The synthesis,
