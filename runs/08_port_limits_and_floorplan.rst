@@ -141,7 +141,7 @@ Not run in this run: the base's flat timing and IR share (``check-flat-timing``,
 ``check-ir-top``) and ``checks-eco``, which were to follow the ECO's sign-off; the session's
 time ran out first. Their last figures are those of the run of commit ``198ff08`` on the same
 layouts (runs/07_release.rst), except that ``checks-eco`` now times the ECO with its own
-constraints, which no run has done yet, and holds its floorplan, which ran at 09:40 on the
+constraints, which this run did not reach (the run of commit ``f06e85f`` below did), and holds its floorplan, which ran at 09:40 on the
 same layout (above).
 
 The run of commit f06e85f
@@ -270,5 +270,23 @@ The base's and the slice's checks (``checks``), light ones beside the slice's si
 ``check-skew-top``, ``check-flat-timing`` and ``check-ir-top`` of the base read the base's
 sign-off extraction and power, which this run did not make, so they did not run:
 ``check-skew-top`` failed on its missing input, as it should, and the other two were not
-started. Their last results are those of the run of commit ``198ff08`` on the same layouts
+started. Their last results were then those of the run of commit ``198ff08`` on the same layouts
 (runs/07_release.rst).
+
+After the ECO's sign-off, the base's extraction and power were made with ``signoff run
+signoff/jarrah_msc.toml -j 12 --only parasitics,power --out build/signoff/jarrah_msc``
+(20:38 to 20:58, ``SIGNOFF PARTIAL``, both passed), the folder that the checks read, and
+``make check-skew-top check-ir-top`` then passed (21:00 to 21:10):
+
+.. code-block:: text
+
+   clock_skew: jarrah_msc SS clk: insertion delay at 16268 registers, min 1074.8 mean 1110.5 max 1182.8 ps
+   clock_skew: PASS, jarrah_msc SS, within 62.5 ps
+   clock_skew: jarrah_msc TT clk: insertion delay at 16268 registers, min 765.0 mean 792.2 max 855.8 ps
+   clock_skew: PASS, jarrah_msc TT, within 62.5 ps
+   clock_skew: jarrah_msc FF clk: insertion delay at 16268 registers, min 585.3 mean 608.6 max 668.4 ps
+   clock_skew: PASS, jarrah_msc FF, within 62.5 ps
+   ir_top: PASS, VDD 1.10% at u_slice6 M6 (537.612, 151.653) (top cells 0.45%, slice landings 1.10%); VSS 1.07% at u_slice6 M6 (527.612, 152.037) (top cells 0.43%, slice landings 1.07%); limit 1.5%; slice cells in all VDD 1.92%, VSS 1.93% against 2.5% (not judged); 48 s
+
+The base's flat timing (``check-flat-timing``, about an hour for its four sessions) was not
+run in this session; its last result is that of the run of commit ``198ff08``.

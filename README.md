@@ -30,7 +30,7 @@ below. The run of `5bc2803` signed off the slice (`SIGNOFF PASS`) and the base (
 The run of `f06e85f` signed off the slice again (`SIGNOFF PASS`) and the ECO revision under its
 own limits, with `--record` (`SIGNOFF FAIL` on slack alone, -69.3 ps, with DRC passing and
 the IR `tool:` rows open), and ran `checks-eco`, whose flat timing now reads the ECO's own
-constraints; it did not run the base's whole sign-off or the base's checks that read it. The
+constraints; it did not run the base's whole sign-off or its flat timing. The
 ECO's layout with the base's 500 and 450 ps constraints fails its `sdc` check.
 
 The figures below come from one run of all of it: `make signoff SIGNOFF_JOBS="10 --record"`
@@ -122,11 +122,11 @@ cause:
   the flow's hold (+12.0 ps) and sign-off's (+5.6 ps) plus the 4 to 6 ps by which flat timing
   reads a block's hold worse than the block alone; the chains are still stitched by location,
   not by clock leaf.
-- **Base, the own checks that read its sign-off**: `check-skew-top`, `check-flat-timing` and
-  `check-ir-top` of the base read its sign-off's extraction and power, and last ran in the run
-  of `198ff08` on the same layouts (all passed). The run of `f06e85f` did not make the base's
-  sign-off, so its `check-skew-top` failed on the missing extraction and the other two were
-  not started (runs/08_port_limits_and_floorplan.rst).
+- **Base, flat timing not rerun**: `check-flat-timing` of the base last ran in the run of
+  `198ff08` on the same layouts (passed). The run of `f06e85f` did not make the base's whole
+  sign-off; from an extraction and power run of it (`--only parasitics,power`) it reran the
+  base's `check-skew-top` and `check-ir-top`, which passed, but not its flat timing
+  (runs/08_port_limits_and_floorplan.rst).
 - **I/O ECO revision, the link inputs' hold as the constraints state it**: flat timing under
   `constraints/jarrah_msc_eco.sdc`, which refers each budget to one reference register's clock
   pin, reads -20.8 ps of hold at SS from `mc_rx_data[439]` into its landing register (8.9 ps
@@ -151,9 +151,9 @@ commit `198ff08` on the same layouts (runs/07_release.rst), as each cell says:
 | scan shift through every chain | `check-scan-slice`, `check-scan-top` | pass (`f06e85f`): the slice's 16 chains (longest 1,098 flops); the top's 16 chains and `u_slice0`'s simulated, the other slices' chains traced in the netlist | pass (`f06e85f`): 32 chains, longest 1,179 flops, with the 520 landing registers |
 | four-state reset | `check-four-state`, `check-four-state-eco` | pass at both levels (70 and 111 cycles; `f06e85f`) | pass on the patched RTL (113 cycles; `f06e85f`) |
 | SLVT share, at most 35% | `check-slvt-slice`, `check-slvt-top` | 0.5% and 7.1% (1.5% with the slices; `f06e85f`) | not run |
-| clock insertion and skew | `check-skew-slice`, `check-skew-top` | slice: pass at SS, TT and FF (`f06e85f`); top: pass at SS, TT and FF (`198ff08`; in `f06e85f` it failed on its missing input, the base's sign-off extraction, which that run did not make) | not run (the tree is frozen; sign-off's clocks check passed) |
+| clock insertion and skew | `check-skew-slice`, `check-skew-top` | slice: pass at SS, TT and FF (`f06e85f`); top: pass at SS, TT and FF (`f06e85f`, on an extraction run of the base's sign-off) | not run (the tree is frozen; sign-off's clocks check passed) |
 | flat timing | `check-flat-timing` | pass (`198ff08`), func and shift at SS and FF: setup +87.3 ps, hold +5.0 ps between registers | pass (`f06e85f`), with the ECO's own constraints, func and shift at SS and FF: setup +87.3 ps, hold +5.6 ps between registers (the ports, which the check reports but does not judge, in the open rows) |
-| top's IR share, at most 1.5% | `check-ir-top` | pass (`198ff08`): VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass (`f06e85f`): VDD 1.10%, VSS 1.07%, read against the ECO's limits |
+| top's IR share, at most 1.5% | `check-ir-top` | pass (`f06e85f`): VDD 1.10%, VSS 1.07% (1.92% and 1.93% at the worst slice cell with the slice's own drop, against 2.5%, not judged) | pass (`f06e85f`): VDD 1.10%, VSS 1.07%, read against the ECO's limits |
 | floorplan, pins, bands, macros, chains, layers | `check-floorplan-top`, `check-floorplan-top-routed`, `check-floorplan-top-eco`, and their bad inputs | pass (`f06e85f`): the placed and the routed base; the 7 bad inputs fail, each with its fault | pass on the routed ECO layout, and its 2 bad inputs fail (`f06e85f`) |
 | port budgets at 625 and 600 ps, by port group | `report-eco-budgets` (a report; the ECO sign-off's `sdc` check holds the budgets) | not part of `checks` | not part of `checks-eco`; run after the run of `198ff08`: fail, NoC inputs -69.3 ps at SS; other groups and hold met |
 
