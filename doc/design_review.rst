@@ -236,8 +236,10 @@ and timed on the base layout's sign-off extraction.
        sign-off reads the wire and its landing buffer 25 ps slower (runs/05_closure.rst, the
        flow's reading against sign-off's). A base for 625 ps must hold that margin on its
        crossings or repair on an extraction of sign-off's form. Still open: the whole
-       sign-off of the ECO revision in ``make signoff`` of commit 198ff08 reads -69.3 ps at
-       SS on the same four ends.
+       sign-off of the ECO revision reads -69.3 ps at SS on the same four ends (``make
+       signoff`` of commit 198ff08). The miss is a row in ``signoff/pending`` with its
+       figure, under which the revision's whole sign-off of commit a8cc4d7 reads ``SIGNOFF
+       OPEN`` (runs/08_port_limits_and_floorplan.rst).
      - ``make report-eco-budgets`` on the base and the ECO's slack check (NoC inputs at or
        above 0 at SS)
    * - 26

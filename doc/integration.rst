@@ -22,20 +22,25 @@ Revisions and their status
 --------------------------
 
 =================== ============================= ==================================================
-view                sign-off (release run)        what stays open
+view                sign-off (latest run)         what stays open
 =================== ============================= ==================================================
-``msc_slice``       ``SIGNOFF PASS``              nothing
-``jarrah_msc``      ``SIGNOFF OPEN``              the IR drop's two ``tool:`` rows; the project's
+``msc_slice``       ``SIGNOFF PASS`` (f06e85f)    nothing
+``jarrah_msc``      ``SIGNOFF OPEN`` (5bc2803)    the IR drop's two ``tool:`` rows; the project's
 (base)                                            own drop check passes in their place (Power)
-``jarrah_msc``      ``SIGNOFF FAIL``              setup at the NoC port's 625 ps budget: four
-(I/O ECO revision)                                inputs miss at SS (Port budgets); the IR drop's
-                                                  ``tool:`` rows, as in the base
+``jarrah_msc``      ``SIGNOFF OPEN`` (a8cc4d7)    setup at the NoC port's 625 ps budget, a miss
+(I/O ECO revision)                                row in ``signoff/pending``: four inputs miss at
+                                                  SS (Port budgets); the IR drop's ``tool:`` rows,
+                                                  as in the base
 =================== ============================= ==================================================
 
 Neither top is signed off. The base's only open rows are the command's IR figures, for which
 the project's own drop check stands in. The ECO revision also misses the NoC input budget on
 four ends, so a chip that takes it must give those inputs the tighter timing of Port budgets
-below.
+below. The runs named in the table are those of the commits given
+(runs/08_port_limits_and_floorplan.rst), each on the layouts of the run of commit 198ff08
+whose figures these notes give; in the release run and the run of commit 198ff08, whose
+pending list did not hold the setup miss, the ECO revision read ``SIGNOFF FAIL`` on its four
+NoC input ends.
 
 Outline and pins
 ----------------

@@ -290,3 +290,79 @@ signoff/jarrah_msc.toml -j 12 --only parasitics,power --out build/signoff/jarrah
 
 The base's flat timing (``check-flat-timing``, about an hour for its four sessions) was not
 run in this session; its last result is that of the run of commit ``198ff08``.
+
+The run of commit a8cc4d7
+-------------------------
+
+Commit ``a8cc4d7`` adds one row to ``signoff/pending``: the ECO revision's setup miss at the
+NoC port, ``jarrah_msc_eco:slack:setup/func/SS``, with its figure (-69.3 ps at SS on four
+ends, 189.2 ps in all). It changes no design, constraint, layout script or limit.
+
+A clean clone of commit ``8b86b77`` with an empty build folder rebuilt the three layouts with
+``make finish-slice views-slice finish-top finish-top-eco`` on four threads, on 2026-12-25
+from 11:14 to 11:32 UTC; the clone was then moved to ``a8cc4d7``, whose only change, the
+pending row, is no input of the layout. The ECO revision's final DEF has the checksum of the runs of commits
+``198ff08``, ``5bc2803`` and ``f06e85f`` (``1237352f...``), so the picture
+``doc/images/jarrah_msc_eco_routed.png``, drawn from that DEF in the run of commit ``198ff08``,
+shows this layout. The sign-off runs, one at a time:
+
+============================== =========== ==================================================
+step                           ended (UTC) result
+============================== =========== ==================================================
+ECO revision, ``--only slack`` 11:57       ``OPEN``: the one failing item, setup/func/SS at
+(``-j 10``, own folder)                    -69.3 ps, now under the new row
+ECO revision, whole sign-off   13:29       ``SIGNOFF FAIL`` on ``levels``: started before
+(``-j 10 --record``), first                the slice's own sign-off had run in this build
+                                           folder, so the top counted no power for the
+                                           slices (32.953 mW) and its drop run, with
+                                           no slice current, passed; discarded, and its
+                                           record not kept
+base, ``--only`` of            13:37       the same fault as the line above: 31.717 mW
+parasitics, power and ir                   without the slices, drop passed; discarded
+(``-j 3``, own folder)
+slice, whole sign-off          14:01       ``SIGNOFF PASS`` (28 passed), +87.3 / +5.6 ps;
+(``-j 10 --record``)                       the 15 figures written equal those in
+                                           ``runs/signoff.csv``
+ECO revision, whole sign-off   15:27       ``SIGNOFF OPEN`` on ``slack`` (the new row) and
+(``-j 10 --record``)                       ``ir`` (its ``tool:`` rows); 28 passed, DRC and
+                                           ``levels`` among them; the 16 figures written
+                                           equal those in ``runs/signoff.csv``
+============================== =========== ==================================================
+
+The first whole sign-off of the ECO revision and the base's partial run read a build folder
+that held no sign-off of the slice: the top then counts each slice at the power that its
+Liberty view and the configuration state, which is none, and ``levels`` fails. In the order of ``make signoff``, where the slice's
+sign-off comes first, this does not arise; the second whole sign-off ran in that order.
+
+The ECO revision's second whole sign-off, with its own limits:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 460 s
+           note: clock_tree: frozen.except allows 521 changes
+   PASS  power        3 of 3 items passed, 804 s
+           note: each msc_slice counts with the 94.74 mW of its own run
+   OPEN  slack        35 of 36 items passed, 804 s
+           fail setup/func/SS: -0.069301 ns (at least 0), noc_rsp_ready to u_rsp_final.u_head_clock_gate.u_icg_column1/ENA; 4 of 40277 endpoints miss, by 0.1892 ns in all [open: miss: ...]
+   PASS  lvs          7 of 7 items passed, 1496 s
+   PASS  sdc          22 of 22 items passed, 2204 s
+   OPEN  ir           0 of 2 items passed, 2237 s
+           fail drop/VDD: 3.9498 % (at most 1.5), 24.9 mV at u_slice7 (787.599, 111.153) [open: tool: ...]
+           fail drop/VSS: 3.9395 % (at most 1.5), 24.8 mV at u_slice6 (562.599, 111.537) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 4850 s
+           note: the deck ran on 947 of the die's 4732 windows; --seed draws others
+           note: 422971 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN jarrah_msc_eco (not signed off): 28 passed; open: ir, slack; not applicable: antenna, rebuilt, faults, record
+
+Its power is 790.83 mW on the workload run at SS, its hold +6.9 ps (FF), and its setup
+-69.3 ps at SS on the four NoC input ends of the pending row, as in the run of commit
+``f06e85f``. The IR ``tool:`` rows read as in that run.
+
+Not run in this run: the base's whole sign-off (its last with ``--record`` is the run of
+commit ``5bc2803`` on the same layouts, ``SIGNOFF OPEN`` on its IR ``tool:`` rows), the
+project's own checks (``checks`` and ``checks-eco``, last run in the run of commit
+``f06e85f`` and, for the base's flat timing, of commit ``198ff08``), and ``make signoff`` as
+one command. CI's test command passed on a clean clone of ``a8cc4d7`` in 22 minutes, from
+11:14 to 11:36, beside the layout build.

@@ -106,6 +106,13 @@ run of 5bc2803            top ECO  sign-off     -69.3     --         --       --
 run of f06e85f            slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
 run of f06e85f            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: slack
                                                                                              (row 25) alone; ir open
+run of a8cc4d7            slice    sign-off     +87.3     0          +5.6     --       0     SIGNOFF PASS
+run of a8cc4d7            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF FAIL: levels
+(first)                                                                                      (no slice run yet);
+                                                                                             discarded
+run of a8cc4d7            top ECO  sign-off     -69.3     -189.2     +6.9     --       0     SIGNOFF OPEN: slack
+                                                                                             (row 25, pending
+                                                                                             miss) and ir
 ========================= ======== ============ ========= ========== ======== ======== ===== ==========================
 
 From the clock tree on, WNS and hold are those of the flow's own timing with propagated clocks
@@ -120,7 +127,7 @@ top slew repair ECO), Second pass (up to the wide M7 crossings ECO), Closure (up
 runs within 50 um, and the tenth and eleventh attempts), I/O ECO revision: the layout stage,
 Release 1.0 (the release run and the runs after it), and The I/O ECO revision's port limits
 and the top's floorplan check (the base's budgets on the ECO, and the runs of commits
-``5bc2803`` and ``f06e85f``). In the sign-off rows setup and hold are
+``5bc2803``, ``f06e85f`` and ``a8cc4d7``). In the sign-off rows setup and hold are
 sign-off's own worst slack over every mode and corner, "(pass)" where the run stopped before
 its figures were written; ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for each level.
